@@ -1,0 +1,267 @@
+=======================
+Adare-OWR design review
+=======================
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone. Each fault below was shown on a concrete case worked through the
+plan, and the plan was fixed before the RTL was written. You will find the
+fixed design in the specification. No test has run yet, and the covering tests are
+all marked planned. Bench runs are named by their ``+test=`` argument to the
+testbench ``owr_tb``.
+
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 18 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR1
+     - The root gate closes at the end of a frame with the registered
+       ``lf_ready`` still at 1. Beat 0 of the next frame is accepted at the
+       port while the stager has no clock, beats 0 and 1 are lost and all later
+       superblocks are off by four samples.
+     - high
+     - ``lf_ready`` comes from the ungated wake group and is low whenever the
+       root gate is closed. The gate closes only after ``lf_ready`` is low.
+       The six-cycle latency counts from the first edge with ``lf_valid``
+       high.
+     - ``+test=gating``: idle until the gate closes, then one beat, a gap
+       and a burst. Assertions on handshakes with the clock stopped, the
+       first write within six edges and 1536 beats a superblock.
+     - planned
+   * - DR2
+     - Crossings built from toggles, reset from one side. ``presetn`` alone
+       clears the start toggle while the clk copy is 1, and a frame starts
+       with default parameters. ``rst_n`` alone loses a template
+       acknowledge. A TMS reset of the BIST toggle starts BIST during
+       playback.
+     - high
+     - Four-phase level handshakes. Each side sees the other's reset through
+       a synchronizer and returns to idle, and a request cut off by a reset
+       ends with PSLVERR or an aborted status.
+     - ``+test=resets``: pclk reset after an odd number of frames, clk reset
+       after an odd number of template words and a full reload.
+       ``+test=bist``: TAP reset after a run. Assertion of one clk event for
+       each request.
+     - planned
+   * - DR3
+     - ``rst_n`` alone at beat 700 of a superblock while the source holds
+       that beat. After release beat 700 is taken as Y row 0 and all later
+       superblocks are shifted. Holding ``lf_ready`` low deadlocks the source,
+       and resynchronizing on a sideband change fails for a 64x64 frame.
+     - high
+     - New sideband ``lf_first``. After a clk reset or a count mismatch the
+       stager discards beats up to the first beat of a frame and sets
+       ``STREAM_LOST``.
+     - ``+test=resets``: clk reset mid-superblock with the source still
+       sending, then a normal frame and a 64x64 frame against the model.
+     - planned
+   * - DR4
+     - BIST is started from the TAP at an idle block. The datapath and the
+       AXI manager are empty, so the root gate closes two cycles into March
+       C- and done is not set.
+     - high
+     - The root gate closes only when the datapath, the AXI manager and BIST
+       are idle, no crossing request is pending and ``lf_ready`` is low.
+     - ``+test=bist`` started with the gate closed, and the same run on the
+       final netlist. Assertion that the enable never falls during BIST, and
+       an injected macro fault that sets one fail bit.
+     - planned
+   * - DR5
+     - The wake group was clocked from the root, 180 to 300 ps ahead of the
+       gated registers at SS. Paths from status flops to the wake controller
+       see 200 ps of skew against 80, and the ``lf_valid`` port register
+       misses the port-register window by over 100 ps.
+     - high
+     - The wake group is balanced to the mean latency of the gated registers.
+       Only the root gate's clock pin is early, and its enable path has the
+       period less that latency.
+     - Sign-off timing (clocks, port skew) at SS and FF, and the skew script
+       after the clock tree.
+     - planned
+   * - DR6
+     - VSS bumps offset by 25 um from a VDD array gave 18 VDD and 10 VSS
+       bumps on 290 x 145 um, with no VSS along the south edge over the
+       macro row. VSS drop came to about four times VDD's.
+     - high
+     - Equal placement for both rails. Replaced after the second review by
+       one checkerboard array (R6).
+     - Sign-off IR with the sources at the bump pads, worst drop per rail
+       against 15 mV.
+     - planned
+   * - DR7
+     - At 4K60 a beat arrives every 5.36 cycles, and the stager always holds
+       part of a superblock, which keeps the root gate open. The ratio to
+       full load stays under 0.40 only if always-running power is under 20%
+       of full load, which the trunk, ungated lane registers and SLVT
+       leakage exceed.
+     - medium
+     - Branch gates for the stager and the back end, lane pipelines gated by
+       their valid bits, no SLVT flops or clock cells.
+     - Power of the routed netlist at SS for ``+test=workload`` and
+       ``+test=partial``, ratio at most 0.40. Open-cycle counters of each
+       branch gate in ``+test=partial``.
+     - planned
+   * - DR8
+     - With Cb rows 0 to 15 and Cr rows 16 to 31 in one bank, a chroma
+       overlap row sends Cb current and Cr above to T2 and the other two
+       streams to T3: 14 reads in 16 cycles on one bank.
+     - medium
+     - Cb beside luma in T0 and T1, Cr rows 0 to 15 in T2 and 16 to 31 in
+       T3, one bank for each chroma stream.
+     - Assertion that no two streams use one bank in the same cycle of an
+       overlap row. Stall count per superblock in ``+test=workload``.
+     - planned
+   * - DR9
+     - In tile order superblock (X-1,Y) overwrites entry 2X-1 just before
+       (X,Y) needs it, and the above-left value is not found: 8,092
+       regenerations per 8K frame instead of one per tile row.
+     - medium
+     - The value is read by (X-1,Y) before it overwrites the entry and
+       carried forward. It is regenerated only at a tile's first column.
+     - ``+test=tiles`` against the model, with branch coverage of both paths
+       and the regeneration count printed.
+     - planned
+   * - DR10
+     - At w = 1919 the standard clamps the second luma sample of the last
+       chroma column to column 1918. Averaging with padding column 1919
+       changes the merged value and the noise in all chroma rows.
+     - medium
+     - Clamp to column w-1 as the standard does.
+     - ``+test=formats`` with 65 x 34 and a 1919 x 1080 window whose
+       padding differs from the edge sample, against the model.
+     - planned
+   * - DR11
+     - Eleven macros in pairs leave the offset store alone with a sixth
+       channel: 301.6 um of row in a 290 um core.
+     - medium
+     - The offset store moves into the logic band above the joint of S5 and
+       T0. Five pairs make a row of 247 um plus the free east strip.
+     - CI floorplan check (outline, macros inside the core, orientation)
+       and the early sign-off check on the first placed DEF.
+     - planned
+   * - DR12
+     - A 60 ps early macro clock plus about 30 ps of tree spread and OCV
+       gives 90 to 105 ps of skew against 80.
+     - medium
+     - At most 30 ps early, and delay cells for the rest of the 50 ps hold
+       (about 2,000 cells).
+     - Skew script over registers and macro clock pins, hold slack at FF in
+       sign-off timing.
+     - planned
+   * - DR13
+     - The kit's SRAM model ORs writes into the array and drives X when
+       ``ce_in`` is low. A design that reuses held read data, or a BIST that
+       passes on OR-ed writes, would pass simulation.
+     - medium
+     - The project's own macro model: a write replaces the word and read
+       data is valid only in the cycle after a read. Read data is registered
+       only in the cycle it returns.
+     - All bench runs use that model. A planted use of stale read data
+       must fail the bench.
+     - planned
+   * - DR14
+     - The input gives at most four samples a cycle, and a fifth lane idles in
+       steady state and looks like logic added to reach a size.
+     - medium
+     - No change. The customer asks for 4 to 6 lanes, priced. Lanes beyond
+       four let the read side catch up after bank stalls and crop. LANES is
+       set within the range at the first synthesis, and a size that is still
+       off is corrected, not padded.
+     - ``bench_gsamples_per_s`` of ``+test=workload`` at the chosen LANES,
+       and the cell count of the first synthesis in the run records.
+     - planned
+
+The review also recomputed and found sound the rates and sizes, the stripe
+bank map and its bandwidth, the template windows and their 576 words, the
+LFSR seed and its c+1 steps, the blend weights, the 395 ps SRAM read cycle,
+the pin counts against the edges, the scan chain lengths, the TAP codes and
+the 45% TCK budget, and the IR arithmetic.
+
+
+Second review
+=============
+
+The fixed plan was reviewed again and six more cases were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 18 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Next frame before START. Superblock (0,0) of frame N+1 arrives while
+       frame N's parameters are still in place, and is seeded with N's
+       grain seed and cropped with N's geometry.
+     - high
+     - The stager may fill slots with it, but the offset unit and the reader
+       take a frame's first superblock only after a new START has captured
+       its parameters. BUSY excludes waiting slots, and a frame ends by its
+       superblock count and its last response.
+     - ``+test=frames``
+     - planned
+   * - R2
+     - Back-end gate with samples in the lanes. The branch closes on "no
+       slot ready and no burst open" while the last groups of a superblock
+       are in the lanes and the packer, and at the end of a frame they wait
+       until the next one.
+     - high
+     - The back-end gate closes only when the reader, template unit, lanes,
+       packer and AXI manager are all empty, with no template write or BIST
+       active.
+     - ``+test=gating``
+     - planned
+   * - R3
+     - Synchronous reset behind closed gates. ``rst_n`` is asserted while the
+       root gate is closed, the gated flops get no edge and keep their
+       state, and the AXI manager resumes a burst after release.
+     - high
+     - A clk reset forces all gates open, and the internal reset lasts at
+       least four clk edges with them open.
+     - ``+test=resets``, reset with the gates closed and in mid-traffic
+     - planned
+   * - R4
+     - Random TAP state with TCK stopped. At power-up without TCK the TAP's
+       synchronous reset does not act, and a random BIST request starts BIST
+       during playback or holds the clock awake.
+     - high
+     - The TAP's reset synchronizer asserts asynchronously, and the clk
+       domain ignores BIST requests for start and wake until TCK edges have
+       released the TAP.
+     - ``+test=tap`` from a random start state with TCK stopped, and the
+       four-state simulation of the outputs after reset
+     - planned
+   * - R5
+     - Short clk reset re-running an aborted request. An ``rst_n`` pulse
+       shorter than the synchronizer delay returns the clk side to idle
+       while the START request is still high. The pclk side reports
+       ``START_ABORTED`` but the frame starts, and the retry starts it again.
+     - high
+     - Each side holds its own reset as a flag until the other side has seen
+       it and the request is low, and accepts no new request before then.
+       A frame never starts twice.
+     - ``+test=resets``
+     - planned
+   * - R6
+     - Bumps at twice the pitch's count. One 50 um array per rail puts 36
+       sites on 290 x 145 um, where the package has one 50 um array for
+       both rails with 18 sites. The IR analysis credited twice the bumps.
+     - high
+     - One array at 50 um with VDD and VSS alternating on its sites, nine
+       each on the first outline. The M9 straps and the IR feed points are
+       laid out for it.
+     - Sign-off IR at the bump pads, CI floorplan check
+     - planned
