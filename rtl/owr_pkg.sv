@@ -4,7 +4,7 @@ package owr_pkg;
 
   // lanes and carried row metadata
   localparam int LANES = 4;
-  localparam int META_W = 48;
+  localparam int META_W = 31;
 
   // frame geometry and output format, captured at frame start
   typedef struct packed {
