@@ -24,6 +24,7 @@ module owr_frame
   input  logic       tag_err,
   input  logic       tmpl_set,
   input  logic       tmpl_clear,
+  input  logic       bist_owns_macros,
   input  logic       status_clear,
   input  logic [4:0] clear_mask,
 
@@ -158,10 +159,11 @@ module owr_frame
   end
 
   // track template valid
+  // A BIST run overwrites the template banks, so it clears the flag and software must reload them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tmpl_valid <= 1'b0;
-    end else if (tmpl_clear) begin
+    end else if (tmpl_clear || bist_owns_macros) begin
       tmpl_valid <= 1'b0;
     end else if (tmpl_set) begin
       tmpl_valid <= 1'b1;

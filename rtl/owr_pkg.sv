@@ -6,6 +6,10 @@ package owr_pkg;
   localparam int LANES = 4;
   localparam int META_W = 31;
 
+  // groups in flight between the raster reader and the packer; it covers the round trip through
+  // the template unit and the lanes, so the reader never waits for credit in steady state
+  localparam int GROUP_CREDITS = 32;
+
   // frame geometry and output format, captured at frame start
   typedef struct packed {
     logic [13:0] width;
