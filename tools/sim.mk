@@ -1,0 +1,26 @@
+# Simulator commands
+
+SIM_THREADS ?= 2
+SIM_SEED ?= 1
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(CELL_MODEL_DIR)/empty.v
+
+# Write LVT and SLVT cell models into the folder $(1), renamed from the RVT models, the only ones the kit has
+# The threshold changes only timing, so the RVT function serves every flavour.
+cell_models = for vt in L SL; do \
+  sed -E 's/^(module [A-Za-z0-9_]+_ASAP7_75t_)R\b/\1'$$vt'/' $(CELL_MODELS) > $(1)/cells_$$vt.v || exit 1; \
+  done
+
+# Kit cells without their specify blocks, for the RTL's clock gates and for netlists
+# A netlist also needs the LVT and SLVT copies in the folder $(1).
+cell_options = -nospecify $(CELL_MODELS)
+netlist_options = $(cell_options) $(1)/cells_L.v $(1)/cells_SL.v
+
+# Simulate the top $(1) from the files and options $(2) in four states from X, with the log $(3)
+# A run passes only when the simulator exits 0 and the bench printed its PASS line.
+simulate = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
+  --top $(1) $(2) > $(3) 2>&1; status=$$?; \
+  grep -E "^(owr_|ERROR)" $(3); \
+  if [ $$status -ne 0 ] || ! grep -q "^$(1): PASS" $(3); then \
+    tail -n 5 $(3); echo "$(1): simulation failed, log in $(3)"; exit 1; \
+  fi
