@@ -668,9 +668,11 @@ The loop filter can send the frame at any time. Superblocks that arrive before
 START fill the free stripe-buffer slots and wait there. ``lf_ready`` then
 stays low until START, and the frame goes on from there.
 
-A START write completes without waiting for the clk domain. If a clk reset
-cuts it off before the clk domain has taken it, ``START_ABORTED`` is set,
-``BUSY`` falls and the frame does not start. You must write START again.
+A START write holds ``apb_pready`` low until the clk domain has taken or
+refused it, so a refusal on the clk side (BIST running, for example) ends the
+access with PSLVERR. If a clk reset cuts the START off before the clk domain
+has taken it, the access ends with PSLVERR, ``START_ABORTED`` is set and the
+frame does not start. You must write START again.
 
 
 Resets of one domain
@@ -713,9 +715,10 @@ pulse of any length therefore resets the whole domain.
        and the busy bit shows which.
 
 No port takes a transfer while the logic behind it is in reset: ``lf_ready``,
-``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low in a clk reset, and
-APB accesses that need the clk domain are refused while ``CLK_RESET_ACTIVE``
-is high.
+``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` fall at the first clk edge
+after ``rst_n`` is asserted, one edge before the internal reset reaches the
+rest of the clk domain, and stay low until it ends. APB accesses that need
+the clk domain are refused while ``CLK_RESET_ACTIVE`` is high.
 
 After each reset ends, an access in the first cycle is served as any other:
 
@@ -755,8 +758,7 @@ Where requests meet
      - The run waits for the frame to end, then starts before any later
        START.
    * - START while BIST runs
-     - PSLVERR if ``BIST_BUSY`` is already visible, otherwise
-       ``START_ABORTED`` and the frame does not start.
+     - PSLVERR, and the frame does not start.
    * - START with apply_grain set and ``TMPL_VALID`` clear
      - PSLVERR. With apply_grain clear the templates are not needed.
    * - START while BUSY

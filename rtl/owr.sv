@@ -58,6 +58,7 @@ module owr
 
   // clocks and resets
   logic rst_int_n;
+  logic port_rst_n;
   logic prst_n;
   logic clk_g;
   logic clk_st;
@@ -261,6 +262,7 @@ module owr
     .bist_active     (bist_active),
     .bist_hold       (bist_hold),
     .rst_int_n       (rst_int_n),
+    .port_rst_n      (port_rst_n),
     .clk_g           (clk_g),
     .clk_st          (clk_st),
     .clk_be          (clk_be),
@@ -642,6 +644,7 @@ module owr
   owr_axi_wr u_axi_wr (
     .clk         (clk_be),
     .rst_n       (rst_int_n),
+    .port_rst_n  (port_rst_n),
     .aw_push     (aw_push),
     .aw_addr     (aw_addr),
     .aw_beats    (aw_beats),

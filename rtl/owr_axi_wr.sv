@@ -3,6 +3,7 @@
 module owr_axi_wr (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
 
   input  logic         aw_push,
   input  logic [39:4]  aw_addr,
@@ -106,7 +107,7 @@ module owr_axi_wr (
   // register the AW port
   // The ready pin loads the port register directly, because a registered copy would send each burst twice.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       axi_awvalid <= 1'b0;
       axi_awlen <= 8'd0;
     end else if (aw_load) begin
@@ -157,7 +158,7 @@ module owr_axi_wr (
 
   // register the W port
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       axi_wvalid <= 1'b0;
       axi_wlast <= 1'b0;
     end else if (w_load) begin
@@ -177,7 +178,7 @@ module owr_axi_wr (
 
   // register the B port
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       axi_bready <= 1'b0;
       b_taken <= 1'b0;
     end else begin

@@ -21,6 +21,7 @@ module owr_clkrst (
   input  logic bist_hold,
 
   output logic rst_int_n,
+  output logic port_rst_n,
   output logic clk_g,
   output logic clk_st,
   output logic clk_be,
@@ -53,6 +54,10 @@ module owr_clkrst (
   always_ff @(posedge clk) begin
     rst_int_n <= rst_sync_n && (hold_count == RESET_EDGES);
   end
+
+  // Reset the handshake ports from the first edge after rst_n falls, one edge ahead of the internal reset, so that
+  // no port completes a transfer while the logic behind it is already in reset.
+  assign port_rst_n = rst_sync_n && rst_int_n;
 
   // Force every gate open while the internal reset is asserted, so that each gated flop sees at least four reset edges.
   assign gate_test = scan_en || scan_mode || !rst_int_n;
@@ -144,7 +149,7 @@ module owr_clkrst (
 
   // raise lf_ready only for an open stager edge
   always_ff @(posedge clk) begin
-    if (!rst_int_n) begin
+    if (!port_rst_n) begin
       lf_ready <= 1'b0;
     end else begin
       lf_ready <= stager_enable_next && st_ready_next && !bist_hold;

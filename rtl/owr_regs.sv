@@ -123,6 +123,21 @@ module owr_regs
 
   // decode the access
   logic       access;
+
+  // Hold the first access after a pclk reset until the status synchronizers carry the clk side's state,
+  // so that STATUS never reads the synchronizers' reset value in mid-frame.
+  logic [1:0] settle_count;
+  logic       status_settled;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else if (!status_settled) begin
+      settle_count <= settle_count + 2'd1;
+    end
+  end
+
+  assign status_settled = (settle_count == 2'd3);
   logic       answered;
   logic       write;
   logic       start;
@@ -134,7 +149,7 @@ module owr_regs
   logic       error;
   logic [4:0] kind;
 
-  assign access = psel_q && penable_q && !answered;
+  assign access = psel_q && penable_q && !answered && status_settled;
   assign write = access && pwrite_q;
   assign start = write && (word == A_CTRL) && wdata[0];
   assign status_clear = write && (word == A_STATUS) && (wdata[12:8] != 5'd0);
