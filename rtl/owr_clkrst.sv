@@ -59,8 +59,10 @@ module owr_clkrst (
   // no port completes a transfer while the logic behind it is already in reset.
   assign port_rst_n = rst_sync_n && rst_int_n;
 
-  // Force every gate open while the internal reset is asserted, so that each gated flop sees at least four reset edges.
-  assign gate_test = scan_en || scan_mode || !rst_int_n;
+  // Force every gate open from the moment rst_n is asserted until the internal reset ends, so that the port
+  // registers see the first edge and each gated flop sees at least four reset edges. The synchronizer output
+  // reaches the gates' test enables through their latches, which hold it while the clock is high.
+  assign gate_test = scan_en || scan_mode || !port_rst_n;
 
   // register the wake sources ungated
   logic axi_pending;
