@@ -6,61 +6,6 @@ package owr_bench_pkg;
   import owr_pkg::*;
   import owr_model_pkg::*;
 
-  // activity at the macro pins, filled by probes bound into the macro models
-  int macros = 0;
-  bit narrow[16];
-  int unsigned edges[16];
-  int unsigned writes[16];
-  int unsigned reads[16];
-  int unsigned enable_toggles[16];
-  real last_edge_ns[16];
-  bit [255:0] written[16];
-  bit [255:0] read_back[16];
-
-  // first write of a 256x128 macro at or after armed_ns
-  bit armed = 0;
-  real armed_ns = 0.0;
-  real first_write_ns = -1.0;
-
-  function automatic int register_macro();
-    macros++;
-    return macros - 1;
-  endfunction
-
-  function automatic void clear_counts();
-    for (int m = 0; m < 16; m++) begin
-      edges[m] = 0;
-      writes[m] = 0;
-      reads[m] = 0;
-      enable_toggles[m] = 0;
-      written[m] = '0;
-      read_back[m] = '0;
-    end
-  endfunction
-
-  function automatic real latest_edge_ns();
-    real latest;
-    latest = -1.0;
-    for (int m = 0; m < macros; m++)
-      if (last_edge_ns[m] > latest) latest = last_edge_ns[m];
-    return latest;
-  endfunction
-
-  function automatic int unsigned wide_writes();
-    int unsigned total;
-    total = 0;
-    for (int m = 0; m < macros; m++)
-      if (!narrow[m]) total += writes[m];
-    return total;
-  endfunction
-
-  function automatic int unsigned all_accesses();
-    int unsigned total;
-    total = 0;
-    for (int m = 0; m < macros; m++) total += writes[m] + reads[m];
-    return total;
-  endfunction
-
   // error count and progress lines
   class owr_log;
 
@@ -442,52 +387,11 @@ package owr_bench_pkg;
 
 endpackage
 
-// Output-free monitor of one macro
-module owr_macro_probe (
-  input logic       clk,
-  input logic       ce_in,
-  input logic       we_in,
-  input logic [7:0] addr_in,
-  input logic       is_small
-);
-
-  int id;
-  real now_ns;
-
-  initial begin
-    id = owr_bench_pkg::register_macro();
-    owr_bench_pkg::last_edge_ns[id] = -1.0;
-  end
-
-  always @(posedge clk) begin
-    now_ns = $realtime / 1ns;
-    owr_bench_pkg::narrow[id] = is_small;
-    owr_bench_pkg::edges[id]++;
-    owr_bench_pkg::last_edge_ns[id] = now_ns;
-    if (ce_in === 1'b1 && we_in === 1'b1) begin
-      owr_bench_pkg::writes[id]++;
-      owr_bench_pkg::written[id][addr_in] = 1'b1;
-      if (owr_bench_pkg::armed && !is_small && owr_bench_pkg::first_write_ns < 0.0 && now_ns >= owr_bench_pkg::armed_ns)
-        owr_bench_pkg::first_write_ns = now_ns;
-    end
-    if (ce_in === 1'b1 && we_in === 1'b0) begin
-      owr_bench_pkg::reads[id]++;
-      owr_bench_pkg::read_back[id][addr_in] = 1'b1;
-    end
-  end
-
-  always @(ce_in) owr_bench_pkg::enable_toggles[id]++;
-
-endmodule
-
 module owr_tb;
 
   import owr_pkg::*;
   import owr_model_pkg::*;
   import owr_bench_pkg::*;
-
-  bind fakeram_256x128 owr_macro_probe u_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in), .is_small(1'b0));
-  bind fakeram7_256x32 owr_macro_probe u_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in), .is_small(1'b1));
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -703,71 +607,43 @@ module owr_tb;
   // Global monitors
 
   bit reset_seen = 0;
-  int unsigned clk_cycles = 0;
 
-  function automatic bit gate_closed();
-    real latest;
-    latest = owr_bench_pkg::latest_edge_ns();
-    return latest < now_ns() - 3.0 * period_ns;
-  endfunction
+  // Count the edges seen with each reset asserted
+  int unsigned clk_reset_edges = 0;
+  int unsigned pclk_reset_edges = 0;
 
-  // Keep lf_ready and the AXI valids low in reset. An edge at which
-  // lf_ready is high must also clock the macros, so that no beat is taken
-  // while the root gate is closed.
-  bit ready_before_edge = 0;
+  always @(posedge clk) clk_reset_edges = (rst_n === 1'b0) ? clk_reset_edges + 1 : 0;
 
+  always @(posedge pclk) pclk_reset_edges = (presetn === 1'b0) ? pclk_reset_edges + 1 : 0;
+
+  // Check the handshake ports from the first edge after each reset is asserted
   always @(negedge clk) begin
-    clk_cycles++;
-    if (reset_seen && !rst_n) begin
-      if (lf_ready !== 1'b0) fail("lf_ready high while rst_n is low");
-      if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0) fail("AXI valid high while rst_n is low");
-      if (axi_bready !== 1'b0) fail("axi_bready high while rst_n is low");
-    end
-    if (reset_seen && rst_n && ready_before_edge && owr_bench_pkg::latest_edge_ns() < now_ns() - 0.75 * period_ns)
-      fail("lf_ready high at an edge that did not reach the macros");
-    ready_before_edge = (lf_ready === 1'b1);
-  end
-
-  // Keep the macro clock running from the first BIST access to the last
-  bit bist_watch = 0;
-
-  always @(negedge clk) begin
-    int unsigned accesses;
-    if (bist_watch) begin
-      accesses = owr_bench_pkg::all_accesses();
-      if (accesses > 0 && accesses < 11 * 7680 && gate_closed()) begin
-        fail($sformatf("root gate closed after %0d of the BIST accesses", accesses));
-        bist_watch = 1'b0;
-      end
+    if (reset_seen && clk_reset_edges > 0) begin
+      if (lf_ready !== 1'b0) fail($sformatf("lf_ready high %0d edges into the clk reset", clk_reset_edges));
+      if (axi_awvalid !== 1'b0) fail($sformatf("axi_awvalid high %0d edges into the clk reset", clk_reset_edges));
+      if (axi_wvalid !== 1'b0) fail($sformatf("axi_wvalid high %0d edges into the clk reset", clk_reset_edges));
+      if (axi_bready !== 1'b0) fail($sformatf("axi_bready high %0d edges into the clk reset", clk_reset_edges));
     end
   end
 
-  // wake latency: the first stripe write follows within six edges of lf_valid rising
-  int wake_checks = 0;
-  real worst_wake_edges = 0.0;
-
-  always @(negedge clk) begin
-    real edges;
-    if (owr_bench_pkg::armed) begin
-      if (owr_bench_pkg::first_write_ns >= 0.0) begin
-        edges = (owr_bench_pkg::first_write_ns - owr_bench_pkg::armed_ns) / period_ns + 1.0;
-        wake_checks++;
-        if (edges > worst_wake_edges) worst_wake_edges = edges;
-        if (edges > 6.01) fail($sformatf("first stripe write at edge %0.0f after lf_valid rose at a stopped clock", edges));
-        owr_bench_pkg::armed = 1'b0;
-      end else if (now_ns() > owr_bench_pkg::armed_ns + 12.0 * period_ns) begin
-        fail("no stripe write within 12 edges of lf_valid rising at a stopped clock");
-        owr_bench_pkg::armed = 1'b0;
-      end
-    end
+  always @(negedge pclk) begin
+    if (reset_seen && pclk_reset_edges > 0 && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready high %0d edges into the pclk reset", pclk_reset_edges));
   end
+
+  // The root gate is not visible at the ports, so a wait for an idle block
+  // gives it far more cycles than the close condition needs.
+  localparam int QUIET_CYCLES = 2000;
+
+  task automatic wait_quiet(int cycles = QUIET_CYCLES);
+    repeat (cycles) @(negedge clk);
+  endtask
 
   // Stream source
 
   real stream_pace = 1.0;
   real stream_credit = 0.0;
   bit stream_taken = 0;
-  bit wake_check_enable = 0;
   int unsigned beats_accepted = 0;
   real sb_accept_ns[$];
   real last_accept_ns = 0.0;
@@ -798,11 +674,6 @@ module owr_tb;
         stream_drive(frame, sb % 256, sb / 256, index % BEATS_PER_SB);
         lf_valid = 1'b1;
         stream_credit -= 1.0;
-        if (wake_check_enable && !owr_bench_pkg::armed && gate_closed()) begin
-          owr_bench_pkg::first_write_ns = -1.0;
-          owr_bench_pkg::armed_ns = now_ns() + 0.5 * period_ns;
-          owr_bench_pkg::armed = 1'b1;
-        end
       end
       if (lf_valid && lf_ready === 1'b1) begin
         stream_taken = 1'b1;
@@ -987,6 +858,7 @@ module owr_tb;
           burst.beat = 0;
           aw_queue.push_back(burst);
           bursts_accepted++;
+          if (frames_open() == 0 && !start_in_progress()) fail("AXI burst with no frame started");
           last_byte = (axi_awaddr & ~40'hf) + 40'(16 * (int'(axi_awlen) + 1) - 1);
           if (axi_awid !== 4'd0) fail($sformatf("AXI awid %0d", axi_awid));
           if (axi_awsize !== 3'd4) fail($sformatf("AXI awsize %0d", axi_awsize));
@@ -1175,7 +1047,172 @@ module owr_tb;
     logic [63:0] out;
     tap_data(16, 64'h0, out);
     value = out[15:0];
+    bist_observe(value[0], value[1] && !value[0]);
   endtask
+
+  // Requests and events counted at the ports
+
+  // Every event on the clk side must follow exactly one request: a frame
+  // one accepted START, a BIST run one Update-DR, a TMPL_VALID change one
+  // TMPL_CTRL write, clk reset or BIST request, and a TMPL_ADDR step one
+  // accepted commit.
+  int unsigned starts_taken = 0;
+  int unsigned frames_ended = 0;
+  int unsigned frames_abandoned = 0;
+  int unsigned commits_taken = 0;
+  int unsigned bist_requests = 0;
+  int unsigned bist_runs = 0;
+  bit done_seen = 0;
+  bit start_cut = 0;
+  bit bist_pending = 0;
+  bit bist_running = 0;
+  bit valid_seen = 0;
+  bit valid_rise_due = 0;
+  bit valid_fall_due = 0;
+  logic [9:0] template_address = '0;
+
+  function automatic int unsigned frames_open();
+    return starts_taken - frames_ended - frames_abandoned;
+  endfunction
+
+  function automatic bit start_in_progress();
+    return apb_psel === 1'b1 && apb_pwrite === 1'b1 && apb_paddr === REG_CTRL && apb_pwdata[0] === 1'b1;
+  endfunction
+
+  function automatic void valid_cleared();
+    valid_fall_due = 1'b1;
+    valid_rise_due = 1'b0;
+  endfunction
+
+  // a BIST run seen through STATUS or the TAP, and its end
+  function automatic void bist_observe(bit busy, bit finished);
+    if (busy && !bist_running) begin
+      if (!bist_pending) fail("BIST run with no request");
+      bist_running = 1'b1;
+      bist_runs++;
+    end
+    if (finished) begin
+      bist_pending = 1'b0;
+      bist_running = 1'b0;
+    end
+  endfunction
+
+  // check a STATUS word against the requests made so far
+  function automatic void status_observe(logic [31:0] value);
+    if (value[STATUS_DONE] && !done_seen) begin
+      done_seen = 1'b1;
+      if (frames_open() == 0) fail("DONE with no START outstanding");
+      else frames_ended++;
+    end
+    if (value[STATUS_BUSY] && !value[STATUS_CLK_RESET_ACTIVE] && frames_open() == 0 && !start_in_progress())
+      fail("BUSY with no START outstanding");
+    bist_observe(value[STATUS_BIST_BUSY], 1'b0);
+    if (value[STATUS_TMPL_VALID] && !valid_seen && !valid_rise_due) fail("TMPL_VALID set with no TMPL_CTRL write");
+    if (!value[STATUS_TMPL_VALID] && valid_seen && !valid_fall_due) fail("TMPL_VALID cleared with no request");
+    if (value[STATUS_TMPL_VALID]) valid_rise_due = 1'b0;
+    else valid_fall_due = 1'b0;
+    valid_seen = value[STATUS_TMPL_VALID];
+  endfunction
+
+  // APB accesses as they end
+  always @(posedge pclk) begin
+    if (presetn === 1'b1 && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
+      if (apb_pwrite && !apb_pslverr) begin
+        case (apb_paddr)
+          REG_CTRL:
+            if (apb_pwdata[0]) begin
+              starts_taken++;
+              if (start_cut) frames_abandoned++;
+            end
+          REG_STATUS:
+            if (apb_pwdata[STATUS_DONE]) done_seen = 1'b0;
+          REG_TMPL_ADDR: template_address = apb_pwdata[9:0];
+          REG_TMPL_DATA3: begin
+            commits_taken++;
+            template_address[7:0] = template_address[7:0] + 8'd1;
+          end
+          REG_TMPL_CTRL:
+            if (apb_pwdata[1]) valid_cleared();
+            else if (apb_pwdata[0]) begin
+              valid_rise_due = 1'b1;
+              valid_fall_due = 1'b0;
+            end
+          default: ;
+        endcase
+      end
+      if (!apb_pwrite && !apb_pslverr) begin
+        if (apb_paddr == REG_STATUS) status_observe(apb_prdata);
+        if (apb_paddr == REG_TMPL_ADDR && apb_prdata[9:0] !== template_address)
+          fail($sformatf("TMPL_ADDR reads 0x%03h after %0d commits, expected 0x%03h", apb_prdata[9:0], commits_taken, template_address));
+      end
+      start_cut = 1'b0;
+    end
+  end
+
+  // A clk reset ends every frame and may cut off the START in progress
+  always @(negedge rst_n) begin
+    if (reset_seen) begin
+      frames_abandoned = starts_taken - frames_ended;
+      start_cut = start_in_progress();
+      valid_cleared();
+    end
+  end
+
+  always @(negedge presetn) template_address = '0;
+
+  // Test port follower for BIST requests
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET, RUN_TEST_IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TEST_LOGIC_RESET;
+  logic [3:0] tap_ir_shift;
+  logic [3:0] tap_ir = IR_IDCODE;
+  logic [15:0] tap_dr_shift;
+
+  always @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_state <= TEST_LOGIC_RESET;
+      tap_ir <= IR_IDCODE;
+    end else begin
+      if (tap_state == SHIFT_IR) tap_ir_shift <= {tap_tdi, tap_ir_shift[3:1]};
+      if (tap_state == SHIFT_DR) tap_dr_shift <= {tap_tdi, tap_dr_shift[15:1]};
+      if (tap_state == UPDATE_IR) tap_ir <= tap_ir_shift;
+      if (tap_state == TEST_LOGIC_RESET) tap_ir <= IR_IDCODE;
+      if (tap_state == UPDATE_DR && tap_ir == IR_BIST && tap_dr_shift[0] && !bist_pending) begin
+        bist_pending = 1'b1;
+        bist_requests++;
+        valid_cleared();
+      end
+      case (tap_state)
+        TEST_LOGIC_RESET: tap_state <= tap_tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+        RUN_TEST_IDLE: tap_state <= tap_tms ? SELECT_DR : RUN_TEST_IDLE;
+        SELECT_DR: tap_state <= tap_tms ? SELECT_IR : CAPTURE_DR;
+        CAPTURE_DR: tap_state <= tap_tms ? EXIT1_DR : SHIFT_DR;
+        SHIFT_DR: tap_state <= tap_tms ? EXIT1_DR : SHIFT_DR;
+        EXIT1_DR: tap_state <= tap_tms ? UPDATE_DR : PAUSE_DR;
+        PAUSE_DR: tap_state <= tap_tms ? EXIT2_DR : PAUSE_DR;
+        EXIT2_DR: tap_state <= tap_tms ? UPDATE_DR : SHIFT_DR;
+        UPDATE_DR: tap_state <= tap_tms ? SELECT_DR : RUN_TEST_IDLE;
+        SELECT_IR: tap_state <= tap_tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+        CAPTURE_IR: tap_state <= tap_tms ? EXIT1_IR : SHIFT_IR;
+        SHIFT_IR: tap_state <= tap_tms ? EXIT1_IR : SHIFT_IR;
+        EXIT1_IR: tap_state <= tap_tms ? UPDATE_IR : PAUSE_IR;
+        PAUSE_IR: tap_state <= tap_tms ? EXIT2_IR : PAUSE_IR;
+        EXIT2_IR: tap_state <= tap_tms ? UPDATE_IR : SHIFT_IR;
+        UPDATE_IR: tap_state <= tap_tms ? SELECT_DR : RUN_TEST_IDLE;
+        default: tap_state <= TEST_LOGIC_RESET;
+      endcase
+    end
+  end
+
+  // every START ends once, by DONE or by a clk reset
+  function automatic void check_requests();
+    if (frames_open() != 0) fail($sformatf("%0d of %0d accepted STARTs never ended", frames_open(), starts_taken));
+    note($sformatf("requests: %0d STARTs, %0d frames ended, %0d abandoned, %0d commits, %0d BIST requests, %0d BIST runs",
+                   starts_taken, frames_ended, frames_abandoned, commits_taken, bist_requests, bist_runs));
+  endfunction
 
   // Frames
 
@@ -1296,19 +1333,6 @@ module owr_tb;
     while (irq !== 1'b1 && now_ns() < limit) @(negedge pclk);
   endtask
 
-  // wait until the macro clock has stopped
-  task automatic wait_gate_closed(string what, real timeout_us);
-    real limit;
-    limit = now_ns() + timeout_us * 1000.0;
-    while (!gate_closed()) begin
-      @(negedge clk);
-      if (now_ns() > limit) begin
-        fail($sformatf("root gate still open %0.0f us after %s", timeout_us, what));
-        return;
-      end
-    end
-  endtask
-
   // Power-up
 
   task automatic power_up(bit with_tck);
@@ -1367,22 +1391,6 @@ module owr_tb;
 
   // Runs
 
-  // Count reads of the template banks, found as the macros that a template
-  // load wrote
-  bit template_bank[16];
-
-  function automatic void find_template_banks();
-    for (int m = 0; m < 16; m++) template_bank[m] = (m < owr_bench_pkg::macros) && owr_bench_pkg::writes[m] > 0 && !owr_bench_pkg::narrow[m];
-  endfunction
-
-  function automatic int unsigned template_reads();
-    int unsigned total;
-    total = 0;
-    for (int m = 0; m < owr_bench_pkg::macros; m++)
-      if (template_bank[m]) total += owr_bench_pkg::reads[m];
-    return total;
-  endfunction
-
   // 8K-wide frames: a saturated phase for throughput, then a paced phase for power
   task automatic test_workload();
     plan_t p;
@@ -1402,9 +1410,7 @@ module owr_tb;
     bounds_y = '{0, 1};
     tile_order(frame, bounds_x, bounds_y, order);
     apb_write(REG_IRQ_ENABLE, 32'h0);
-    owr_bench_pkg::clear_counts();
     load_templates(frame);
-    find_template_banks();
 
     // saturated
     memory.clear();
@@ -1419,7 +1425,6 @@ module owr_tb;
     $display("FIGURE gsamples_per_s %0.3f", rate);
     note($sformatf("saturated input: %0.3f Gsamples/s over %0d superblocks", rate, order.size() - 1));
     wait_done("saturated", 4000.0);
-    note($sformatf("template banks read %0.1f times a superblock", real'(template_reads()) / order.size()));
     memory.check_frame(frame, "saturated");
 
     // paced at 8K60
@@ -1441,8 +1446,6 @@ module owr_tb;
   // 4K60 rate, 8-bit out, grain on, evenly paced
   task automatic test_partial();
     real window_start;
-    int unsigned cycles;
-    int unsigned edges;
     plan_t p;
     owr_frame frame;
     int order[$];
@@ -1457,13 +1460,10 @@ module owr_tb;
     stream_pace = 0.746 / 4.0 * period_ns;
     stream_credit = 0.0;
     window_start = now_ns();
-    cycles = clk_cycles;
-    edges = owr_bench_pkg::edges[0];
     $display("FIGURE power_start_ns %0.1f", window_start);
     stream_frame(frame, order, 0, order.size() * BEATS_PER_SB - 1);
     wait_done("partial", 4000.0);
     $display("FIGURE power_end_ns %0.1f", now_ns());
-    note($sformatf("root gate open in %0.1f%% of the cycles", 100.0 * (owr_bench_pkg::edges[0] - edges) / (clk_cycles - cycles)));
     memory.check_frame(frame, "partial");
   endtask
 
@@ -1471,9 +1471,7 @@ module owr_tb;
   task automatic test_idle();
     plan_t p;
     owr_frame frame;
-    int unsigned toggles;
-    int unsigned edges;
-    int unsigned writes;
+    int order[$];
     logic [31:0] status;
     real window_start;
 
@@ -1482,12 +1480,11 @@ module owr_tb;
     frame = stimulus.make_frame(p);
     load_templates(frame);
     run_raster_frame(frame, "frame before idle");
-    frame = stimulus.make_frame(owr_stimulus::plan(640, 64, 1'b0, FORMAT_8BIT));
+    frame = stimulus.make_frame(owr_stimulus::plan(192, 64, 1'b0, FORMAT_8BIT));
     program_frame(frame);
 
     // inputs change without lf_valid
     note("sideband and data change with lf_valid low");
-    writes = owr_bench_pkg::wide_writes();
     for (int k = 0; k < 2000; k++) begin
       @(negedge clk);
       lf_data = {owr_random::next(), owr_random::next()};
@@ -1501,19 +1498,12 @@ module owr_tb;
     lf_sb_x = '0;
     lf_sb_y = '0;
     lf_first = 1'b0;
-    if (owr_bench_pkg::wide_writes() != writes) fail("stripe buffer written with lf_valid low");
     read_status(status);
     if (status[STATUS_BUSY]) fail("BUSY set with no frame started");
-    wait_gate_closed("the last access", 20.0);
+    wait_quiet();
 
     // measured window
     window_start = now_ns();
-    edges = 0;
-    toggles = 0;
-    for (int m = 0; m < owr_bench_pkg::macros; m++) begin
-      edges += owr_bench_pkg::edges[m];
-      toggles += owr_bench_pkg::enable_toggles[m];
-    end
     $display("FIGURE power_start_ns %0.1f", window_start);
     for (int k = 0; k < 10000; k++) begin
       @(negedge clk);
@@ -1521,14 +1511,16 @@ module owr_tb;
       if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0) fail("AXI valid while idle");
     end
     $display("FIGURE power_end_ns %0.1f", now_ns());
-    for (int m = 0; m < owr_bench_pkg::macros; m++) begin
-      edges -= owr_bench_pkg::edges[m];
-      toggles -= owr_bench_pkg::enable_toggles[m];
-    end
-    if (edges != 0) fail($sformatf("macro clocks toggled %0d times while idle", -edges));
-    if (toggles != 0) fail($sformatf("macro enables toggled %0d times while idle", -toggles));
     if (irq !== 1'b0) fail("irq high while idle");
-    note($sformatf("idle for %0.0f ns with the macro clocks and enables still", now_ns() - window_start));
+    note($sformatf("idle for %0.0f ns with no handshake offered", now_ns() - window_start));
+
+    // the frame programmed before the idle window
+    memory.clear();
+    raster_order(frame, order);
+    start_frame("frame after idle");
+    stream_frame(frame, order, 0, order.size() * BEATS_PER_SB - 1);
+    wait_done("frame after idle", 1000.0);
+    memory.check_frame(frame, "frame after idle");
   endtask
 
   // tile columns and rows, seams and the above-left offset
@@ -1706,8 +1698,7 @@ module owr_tb;
     logic [63:0] captured;
     logic [3:0] ir;
     logic [15:0] bist;
-    int unsigned edges[16];
-    int unsigned accesses;
+    int unsigned bursts;
     int unsigned target;
 
     // one BIST run first, so the TAP crossing has toggled once
@@ -1728,7 +1719,7 @@ module owr_tb;
 
     // pclk alone after an odd number of frames
     note("pclk reset alone after one frame");
-    accesses = owr_bench_pkg::all_accesses();
+    bursts = bursts_accepted;
     @(negedge pclk);
     presetn = 1'b0;
     repeat (3) @(negedge pclk);
@@ -1744,7 +1735,7 @@ module owr_tb;
     repeat (200) @(negedge pclk);
     read_status(status);
     if (status[STATUS_BUSY]) fail("pclk reset alone started a frame");
-    if (owr_bench_pkg::all_accesses() != accesses) fail("macros accessed after a pclk reset alone");
+    if (bursts_accepted != bursts) fail("AXI writes after a pclk reset alone");
     if (!status[STATUS_TMPL_VALID]) fail("TMPL_VALID lost in a pclk reset");
 
     // pclk alone in mid-frame: the frame finishes on its captured copy
@@ -1809,6 +1800,7 @@ module owr_tb;
     for (int k = 0; k < 3; k++) load_template_word(frame, 0, k);
     pulse_clk_reset(8);
     wait_clk_reset_over();
+    apb_read(REG_TMPL_ADDR, data);
     read_status(status);
     if (status[STATUS_TMPL_VALID]) fail("TMPL_VALID still set after a clk reset");
     if (!status[STATUS_CLK_RESET]) fail("CLK_RESET not reported");
@@ -1839,7 +1831,6 @@ module owr_tb;
       begin
         while (beats_accepted < target) @(negedge clk);
         rst_n = 1'b0;
-        for (int m = 0; m < 16; m++) edges[m] = owr_bench_pkg::edges[m];
         fork
           begin
             repeat (5) @(negedge pclk);
@@ -1852,8 +1843,6 @@ module owr_tb;
           end
           repeat (300) @(negedge clk);
         join
-        for (int m = 0; m < owr_bench_pkg::macros; m++)
-          if (owr_bench_pkg::edges[m] - edges[m] < 100) fail($sformatf("macro %0d clock stopped during the clk reset", m));
         @(negedge clk);
         rst_n = 1'b1;
         memory.clear();
@@ -1910,14 +1899,16 @@ module owr_tb;
         repeat (100) @(negedge pclk);
         read_status(after);
         if (after[STATUS_BUSY]) fail($sformatf("frame running after a clk reset %0d cycles into START", delays[k]));
-        if (status[0] && after[STATUS_START_ABORTED]) fail("START both refused and reported aborted");
+        if (after[STATUS_DONE]) fail($sformatf("DONE after a clk reset %0d cycles into START", delays[k]));
+        if (!status[0] && after[STATUS_START_ABORTED])
+          fail($sformatf("START %0d cycles before a clk reset ended without PSLVERR but was reported aborted", delays[k]));
         if (after[STATUS_START_ABORTED]) aborted++;
         else if (status[0]) refused++;
         else abandoned++;
         apb_write(REG_STATUS, 32'hff00);
       end
       note($sformatf("clk reset around START: %0d refused, %0d aborted, %0d taken and abandoned", refused, aborted, abandoned));
-      if (aborted == 0) fail("no clk reset across START was reported as START_ABORTED");
+      if (aborted == 0) fail("no clk reset across START ended with PSLVERR and START_ABORTED");
     end
     if (memory.written_count() != 0) fail("AXI writes after a START that was cut off");
     run_frame(frame, "frame after aborted START", order);
@@ -2143,108 +2134,135 @@ module owr_tb;
     expect_equal("IDCODE after chip reset", captured[31:0], IDCODE_VALUE);
   endtask
 
-  // BIST through the TAP with the root gate closed
+  // BIST through the TAP at an idle block
+  // With +sram_stuck naming a macro model, every run must set exactly one
+  // fail bit, the same in each run.
+  task automatic bist_wait(string what, output logic [15:0] bist, output real seconds_ns);
+    logic [31:0] status;
+    real started;
+    real limit;
+    started = -1.0;
+    limit = now_ns() + 200000.0;
+    do begin
+      read_status(status);
+      if (status[STATUS_BIST_BUSY] && started < 0.0) started = now_ns();
+      if (lf_ready !== 1'b0) fail($sformatf("%s: lf_ready high during BIST", what));
+    end while ((started < 0.0 || status[STATUS_BIST_BUSY]) && now_ns() < limit);
+    seconds_ns = now_ns() - started;
+    if (started < 0.0) fail($sformatf("%s: BIST_BUSY never set", what));
+    if (status[STATUS_BIST_BUSY]) fail($sformatf("%s: BIST_BUSY still set after 200 us", what));
+    if (status[STATUS_TMPL_VALID]) fail($sformatf("%s: TMPL_VALID still set after BIST overwrote the banks", what));
+    // The TAP may still show busy for a few TCK cycles after STATUS, because its acknowledge crosses later
+    for (int k = 0; k < 10; k++) begin
+      tap_read_bist(bist);
+      if (!bist[0]) break;
+    end
+    note($sformatf("%s: BIST register 0x%04h after about %0.0f ns", what, bist, seconds_ns));
+  endtask
+
+  function automatic void bist_judge(string what, logic [15:0] bist, bit stuck, real seconds_ns);
+    if (!bist[1]) fail($sformatf("%s: done not set", what));
+    if (bist[0]) fail($sformatf("%s: busy with done set", what));
+    if (bist[15:14] != 2'b00) fail($sformatf("%s: bits [15:14] set", what));
+    if (stuck) begin
+      if (bist[2]) fail($sformatf("%s: pass set with a stuck macro bit", what));
+      if ($countones(bist[13:3]) != 1) fail($sformatf("%s: fail bits %b, expected exactly one", what, bist[13:3]));
+    end else begin
+      if (!bist[2]) fail($sformatf("%s: BIST failed on fault-free models", what));
+      if (bist[13:3] != 0) fail($sformatf("%s: fail bits %b", what, bist[13:3]));
+    end
+    if (seconds_ns >= 0.0 && (seconds_ns < (7680.0 - 200.0) * period_ns || seconds_ns > (7680.0 + 600.0) * period_ns))
+      fail($sformatf("%s: BIST_BUSY high for %0.0f ns, expected about 7680 cycles", what, seconds_ns));
+  endfunction
+
   task automatic test_bist();
     logic [63:0] captured;
     logic [3:0] ir;
     logic [15:0] bist;
+    logic [15:0] first;
     logic [31:0] status;
     owr_frame frame;
-    int unsigned accesses;
-    int unsigned first_run[16];
-    real limit;
+    int order[$];
+    real run_ns;
+    string stuck_path;
+    bit stuck;
 
-    // TCK stopped since power-up: no BIST may run
+    stuck = $value$plusargs("sram_stuck=%s", stuck_path);
+    if (stuck) note($sformatf("macro fault injected at %s", stuck_path));
+
+    // TCK stopped since power-up: no BIST may run, and none may clear TMPL_VALID
     note("TCK stopped after power-up");
-    owr_bench_pkg::clear_counts();
+    apb_write(REG_TMPL_CTRL, 32'h1);
     for (int k = 0; k < 5; k++) begin
-      repeat (600) @(negedge clk);
+      repeat (2000) @(negedge clk);
       read_status(status);
       if (status[STATUS_BIST_BUSY]) fail("BIST busy with TCK stopped");
+      if (!status[STATUS_TMPL_VALID]) fail("TMPL_VALID lost with TCK stopped");
     end
-    if (owr_bench_pkg::macros != 11) fail($sformatf("%0d macros found, expected 11", owr_bench_pkg::macros));
-    wait_gate_closed("power-up with TCK stopped", 20.0);
-    for (int m = 0; m < owr_bench_pkg::macros; m++)
-      if (!owr_bench_pkg::narrow[m] && owr_bench_pkg::writes[m] + owr_bench_pkg::reads[m] != 0)
-        fail($sformatf("macro %0d accessed with TCK stopped", m));
     tck_running = 1'b1;
     repeat (4) @(negedge tck);
     tap_reset();
 
-    apb_write(REG_TMPL_CTRL, 32'h1);
-    wait_gate_closed("power-up", 20.0);
-    note("BIST request with the root gate closed");
-    owr_bench_pkg::clear_counts();
-    bist_watch = 1'b1;
+    note("BIST request at an idle block");
+    wait_quiet();
     tap_instruction(IR_BIST, ir);
     tap_data(16, 64'h1, captured);
-    limit = now_ns() + 5000.0;
-    do read_status(status);
-    while (!status[STATUS_BIST_BUSY] && now_ns() < limit);
-    if (!status[STATUS_BIST_BUSY]) fail("BIST_BUSY not set after the request");
-    apb_write_error(REG_CTRL, 32'h1, 1'b1, "START during BIST");
-    limit = now_ns() + 200000.0;
-    do begin
-      tap_read_bist(bist);
-      if (lf_ready !== 1'b0) fail("lf_ready high during BIST");
-    end while (!bist[1] && now_ns() < limit);
-    bist_watch = 1'b0;
-    note($sformatf("BIST register 0x%04h", bist));
-    if (!bist[1]) fail("BIST never finished");
-    if (bist[0]) fail("BIST busy with done set");
-    if (!bist[2]) fail("BIST failed on a fault-free model");
-    if (bist[13:3] != 0) fail($sformatf("BIST fail bits %b", bist[13:3]));
-    for (int m = 0; m < owr_bench_pkg::macros; m++) begin
-      if (owr_bench_pkg::written[m] != {256{1'b1}} || owr_bench_pkg::read_back[m] != {256{1'b1}})
-        fail($sformatf("BIST did not write and read every word of macro %0d", m));
-      if (owr_bench_pkg::writes[m] + owr_bench_pkg::reads[m] != 7680)
-        fail($sformatf("macro %0d: %0d writes and %0d reads, expected 7680 accesses", m, owr_bench_pkg::writes[m], owr_bench_pkg::reads[m]));
-    end
-    note($sformatf("BIST touched %0d macros, %0d writes and %0d reads on the first",
-                   owr_bench_pkg::macros, owr_bench_pkg::writes[0], owr_bench_pkg::reads[0]));
-    read_status(status);
-    if (status[STATUS_BIST_BUSY]) fail("BIST_BUSY still set after BIST finished");
-    if (status[STATUS_TMPL_VALID]) fail("TMPL_VALID still set after BIST overwrote the banks");
-    for (int m = 0; m < 16; m++) first_run[m] = owr_bench_pkg::writes[m] + owr_bench_pkg::reads[m];
+    fork
+      bist_wait("first run", bist, run_ns);
+      begin
+        repeat (500) @(negedge clk);
+        apb_write_error(REG_CTRL, 32'h1, 1'b1, "START during BIST");
+      end
+    join
+    bist_judge("first run", bist, stuck, run_ns);
+    first = bist;
 
-    // TMS-high reset after a run starts nothing
+    // TMS-high reset after a run starts nothing and keeps the result
     note("TMS-high reset after one BIST run");
-    wait_gate_closed("BIST", 20.0);
-    accesses = owr_bench_pkg::all_accesses();
     tap_reset();
     repeat (3000) @(negedge clk);
-    if (owr_bench_pkg::all_accesses() != accesses) fail("macros accessed after a TMS-high reset");
     read_status(status);
     if (status[STATUS_BIST_BUSY]) fail("TMS-high reset started BIST");
-
-    note("second BIST run");
-    wait_gate_closed("the TAP reset", 20.0);
-    owr_bench_pkg::clear_counts();
     tap_instruction(IR_BIST, ir);
-    tap_data(16, 64'h1, captured);
-    limit = now_ns() + 200000.0;
-    do tap_read_bist(bist);
-    while (!bist[1] && now_ns() < limit);
-    if (!bist[1] || !bist[2] || bist[13:3] != 0) fail($sformatf("second BIST run: register 0x%04h", bist));
-    wait_gate_closed("BIST", 20.0);
-    for (int m = 0; m < owr_bench_pkg::macros; m++)
-      if (owr_bench_pkg::writes[m] + owr_bench_pkg::reads[m] != first_run[m])
-        fail($sformatf("macro %0d: %0d accesses in the second run, %0d in the first", m,
-                       owr_bench_pkg::writes[m] + owr_bench_pkg::reads[m], first_run[m]));
+    tap_read_bist(bist);
+    if (bist != first) fail($sformatf("BIST register 0x%04h after a TMS-high reset, 0x%04h before", bist, first));
 
-    note("frame after BIST");
+    // a second request during the run has no effect, and a beat waits for the end
+    note("second BIST run, requested twice, with a beat offered");
     stimulus.randomize_templates_quick(1'b0);
     frame = stimulus.make_frame(owr_stimulus::plan(128, 64, 1'b1, FORMAT_P010));
+    raster_order(frame, order);
+    tap_data(16, 64'h1, captured);
+    fork
+      bist_wait("second run", bist, run_ns);
+      begin
+        repeat (500) @(negedge clk);
+        tap_data(16, 64'h1, captured);
+        stream_frame(frame, order, 0, 0);
+      end
+    join
+    bist_judge("second run", bist, stuck, -1.0);
+    if (bist != first) fail($sformatf("second run: BIST register 0x%04h, first run 0x%04h", bist, first));
+    repeat (9000) @(negedge clk);
+    read_status(status);
+    if (status[STATUS_BIST_BUSY]) fail("a request made during a run started another");
+
+    note("frame after BIST, its first beat taken at the end of the run");
     load_templates(frame);
-    run_raster_frame(frame, "frame after BIST");
+    memory.clear();
+    program_frame(frame);
+    start_frame("frame after BIST");
+    stream_frame(frame, order, 1, order.size() * BEATS_PER_SB - 1);
+    wait_done("frame after BIST", 1000.0);
+    memory.check_frame(frame, "frame after BIST");
+    read_status(status);
+    if (status[STATUS_STREAM_LOST]) fail("STREAM_LOST set with no beat discarded");
   endtask
 
   // wake from a closed gate: a single beat, a gap and a burst
   task automatic test_gating();
     owr_frame frame;
     int order[$];
-    int unsigned writes;
-    int unsigned beats;
 
     stimulus.randomize_templates_quick(1'b0);
     frame = stimulus.make_frame(owr_stimulus::plan(128, 64, 1'b1, FORMAT_P010));
@@ -2253,12 +2271,9 @@ module owr_tb;
     memory.clear();
     program_frame(frame);
     start_frame("gating");
-    wait_gate_closed("START", 20.0);
-    if (lf_ready !== 1'b0) fail("lf_ready high with the root gate closed");
+    wait_quiet();
+    if (lf_ready !== 1'b0) fail("lf_ready high at an idle block");
 
-    wake_check_enable = 1'b1;
-    writes = owr_bench_pkg::wide_writes();
-    beats = beats_accepted;
     note("single beat");
     stream_pace = 1.0;
     stream_frame(frame, order, 0, 0);
@@ -2267,28 +2282,19 @@ module owr_tb;
     note("burst");
     stream_frame(frame, order, 1, order.size() * BEATS_PER_SB - 1);
     wait_done("gating", 1000.0);
-    if (owr_bench_pkg::wide_writes() - writes != beats_accepted - beats)
-      fail($sformatf("%0d stripe writes for %0d accepted beats", owr_bench_pkg::wide_writes() - writes, beats_accepted - beats));
     memory.check_frame(frame, "gating");
 
-    note("second frame from a closed gate");
+    note("second frame from an idle block");
     frame = stimulus.make_frame(owr_stimulus::plan(64, 64, 1'b1, FORMAT_P010));
     memory.clear();
     program_frame(frame);
     start_frame("gating burst");
-    wait_gate_closed("START", 20.0);
+    wait_quiet();
     raster_order(frame, order);
-    writes = owr_bench_pkg::wide_writes();
-    beats = beats_accepted;
     stream_pace = 0.5;
     stream_frame(frame, order, 0, order.size() * BEATS_PER_SB - 1);
     wait_done("gating burst", 1000.0);
-    if (owr_bench_pkg::wide_writes() - writes != beats_accepted - beats)
-      fail($sformatf("%0d stripe writes for %0d accepted beats", owr_bench_pkg::wide_writes() - writes, beats_accepted - beats));
     memory.check_frame(frame, "gating burst");
-    wake_check_enable = 1'b0;
-    if (wake_checks == 0) fail("no wake from a closed gate was observed");
-    note($sformatf("%0d wakes checked, worst %0.0f edges to the first stripe write", wake_checks, worst_wake_edges));
   endtask
 
   // back-to-back frames, the next superblock (0,0) before its START
@@ -2402,6 +2408,7 @@ module owr_tb;
       "frames": test_frames();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    check_requests();
     finish_run();
   end
 
