@@ -24,3 +24,13 @@ simulate = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --s
   if [ $$status -ne 0 ] || ! grep -q "^$(1): PASS" $(3); then \
     tail -n 5 $(3); echo "$(1): simulation failed, log in $(3)"; exit 1; \
   fi
+
+# First stripe write after a wake, on the RTL with the project's macro models, judged by its script
+LATENCY_DIR := build/latency
+LATENCY_SOURCES = $(RTL) tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tests/latency/owr_latency_tb.sv
+
+.PHONY: latency
+latency:
+	@mkdir -p $(LATENCY_DIR)
+	@$(call simulate,owr_latency_tb,$(cell_options) $(LATENCY_SOURCES),$(LATENCY_DIR)/latency.log)
+	python3 scripts/check_latency.py $(LATENCY_DIR)/latency.log
