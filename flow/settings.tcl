@@ -1,0 +1,32 @@
+# Layout settings
+
+# Floorplan
+set target_utilization 54
+set place_growth 0.06
+set core_margin 2.16
+set macro_channel 16.0
+set east_free 30.0
+set stripe_pattern u_stripe_buf.*
+set template_pattern u_tmpl.*
+set offset_store_orient MY
+set signal_layers M2-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Taps
+set tap_distance 25
+set macro_halo 2.0
+
+# Power grid
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_pad 16.0
+
+# Scan
+set clk_chains 14
+set pclk_chains 2
+set scan_exclude {*rst_sync.* u_tap.*}
+set sync_first_stage *sync.meta*
+
+# Placement
+set place_density 0.62
