@@ -1,0 +1,139 @@
+# Output writer build
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+VTS ?= RVT LVT
+BUILD := build
+SYNTH := $(BUILD)/synth
+LAYOUT := $(BUILD)/layout
+EQUIV := $(BUILD)/equivalence
+
+RTL := rtl/owr_pkg.sv $(filter-out rtl/owr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC := constraints/owr_flow.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+LAYOUT_COMMON := flow/settings.tcl flow/platform.tcl tools/stage.tcl tools/tools.mk $(SDC_FILES)
+EQUIV_LIBS := $(foreach vt,$(VTS),$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+export PLATFORM_DIR VTS
+export NETLIST := $(SYNTH)/owr.v
+export SDC := $(FLOW_SDC)
+export LAYOUT_DIR := $(LAYOUT)
+
+space := $(subst ,, )
+comma := ,
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place pictures check equivalence early bench ci
+synth: $(SYNTH)/owr.v
+floorplan: $(LAYOUT)/3_power.def
+place: $(LAYOUT)/5_place.def
+pictures: $(LAYOUT)/5_place.png
+check: $(LAYOUT)/check.pass
+equivalence: $(EQUIV)/pass
+
+# Rewrite a stamp of the inputs' content only when that content changes, so that a stage redoes only then
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $^ > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+$(SYNTH)/inputs.sha: $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+	$(stamp)
+
+$(SYNTH)/owr.v: $(SYNTH)/inputs.sha
+	@echo "synth: $(words $(RTL)) sources into $@"
+	@rm -rf $(SYNTH)/stages $(SYNTH)/hints
+	$(call synthesize,$(SYNTH),$(FLOW_SDC),$(RTL))
+	@grep FLOW-040 $(SYNTH)/synth.log
+
+# Floorplan, scan swap, taps and grid
+$(LAYOUT)/floorplan.sha: $(SYNTH)/owr.v flow/floorplan.tcl $(LAYOUT_COMMON)
+	$(stamp)
+
+$(LAYOUT)/1_floorplan.def: $(LAYOUT)/floorplan.sha
+	@echo "layout: floorplan"
+	$(call layout,floorplan,)
+
+$(LAYOUT)/scan.sha: $(LAYOUT)/1_floorplan.def flow/scan.tcl flow/clock_source.tcl $(LAYOUT_COMMON)
+	$(stamp)
+
+$(LAYOUT)/2_scan.def: $(LAYOUT)/scan.sha
+	@echo "layout: scan flop swap"
+	$(call layout,scan,)
+
+$(LAYOUT)/power.sha: $(LAYOUT)/2_scan.def flow/power.tcl $(LAYOUT_COMMON)
+	$(stamp)
+
+$(LAYOUT)/3_power.def: $(LAYOUT)/power.sha
+	@echo "layout: taps and power grid"
+	$(call layout,power,)
+
+# Placement
+$(LAYOUT)/global.sha: $(LAYOUT)/3_power.def flow/global_place.tcl flow/stitch.tcl flow/clock_source.tcl $(LAYOUT_COMMON)
+	$(stamp)
+
+$(LAYOUT)/4_global.def: $(LAYOUT)/global.sha
+	@echo "layout: global placement and scan stitching"
+	$(call layout,global_place,timed clocked)
+
+$(LAYOUT)/detail.sha: $(LAYOUT)/4_global.def flow/detail_place.tcl $(LAYOUT_COMMON)
+	$(stamp)
+
+$(LAYOUT)/5_place.def $(LAYOUT)/5_place.v &: $(LAYOUT)/detail.sha
+	@echo "layout: detailed placement"
+	$(call layout,detail_place,placement power_grid timed clocked)
+	@grep -E "^worst slack|^tns|^Design area" $(LAYOUT)/detail_place.log
+
+$(LAYOUT)/picture.sha: $(LAYOUT)/5_place.def flow/picture.tcl
+	$(stamp)
+
+$(LAYOUT)/5_place.png: $(LAYOUT)/picture.sha
+	@echo "pictures: $@"
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
+
+# Floorplan and scan targets
+$(LAYOUT)/check.sha: $(LAYOUT)/5_place.def scripts/check_floorplan.tcl flow/settings.tcl flow/clock_source.tcl
+	$(stamp)
+
+$(LAYOUT)/check.pass: $(LAYOUT)/check.sha
+	@rm -f $@
+	openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
+	@touch $@
+
+# Equivalence of the placed netlist with the RTL
+# The checker wants a real folder with its inputs one level down, and no scan outputs, which the RTL ties low.
+$(BUILD)/equivalence.sha: $(LAYOUT)/5_place.v $(RTL) tools/equivalence.yaml tools/tools.mk
+	$(stamp)
+
+$(EQUIV)/pass: $(BUILD)/equivalence.sha
+	@rm -rf $(EQUIV) && mkdir -p $(EQUIV)/in
+	@echo "equivalence: placed netlist against the RTL"
+	$(call reference,$(EQUIV)/in/ref.v,$(RTL))
+	perl -0pe 's/,\s*scan_out\)/)/; s/\bscan_out,\s*//; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' \
+	  $(LAYOUT)/5_place.v > $(EQUIV)/in/place.v
+	cp -r $(SYNTH)/hints $(EQUIV)/in/hints
+	{ cat tools/equivalence.yaml; echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; } > $(EQUIV)/in/job.yaml
+	$(call equivalence,$(realpath $(BUILD))/equivalence)
+	@touch $@
+
+# Sign-off's early checks of the placed layout, and its bench
+early: $(LAYOUT)/5_place.def
+	signoff run -j $(THREADS) signoff/owr.toml --early $(LAYOUT)/5_place.def
+
+bench:
+	signoff run -j $(THREADS) signoff/owr.toml --only lock,design,bench --out $(BUILD)/signoff-ci
+
+# Everything that CI runs, with a count at the end
+CI_STEPS := bench place equivalence early check pictures
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

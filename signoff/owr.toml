@@ -1,0 +1,114 @@
+# Output writer sign-off
+
+include = "signoff/owr.limits.toml"
+design = "design.json"
+
+# The routed layout by default; -D layout=build/layout/5_place judges the placed one where no routing is needed
+[vars]
+layout = "build/layout/final"
+
+[files]
+synth = "build/synth/owr.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# Functional mode first, as the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/owr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/owr_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/owr_bist.sdc"]
+
+# The macros are timed by the kit's typical Liberty and simulated by the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; scan_out is tied low in the RTL"
+
+# Resets assert asynchronously and release through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "outside pins, each into an owr_rst_sync of its own clock"
+
+# clk to pclk and tck: acknowledges, reset flags, status and BIST results, each level into an owr_sync
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.clk_ack_ok", "u_cdc.clk_ack_refused", "u_cdc.clk_reset_flag", "u_cdc.u_clk_sync.q[1]",
+        "u_frame.busy", "u_frame.sticky", "u_frame.tmpl_valid",
+        "u_mbist.bist_ack", "u_mbist.bist_sel", "u_mbist.busy", "u_mbist.done", "u_mbist.fail"]
+reason = "four-phase handshake and status levels, held until the other side has seen them"
+
+# pclk to clk: the command request and the pclk reset flag, echoed back through u_pclk_sync
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.pclk_req", "u_cdc.pclk_reset_flag", "u_cdc.u_pclk_sync.q[1]"]
+to = ["u_cdc.u_clk_sync.meta"]
+gated_by = ["u_clkrst.rst_int_n"]
+reason = "four-phase request, held until acknowledged, and the reset flag held until echoed; the clk domain's own synchronous reset clears the stages"
+
+# tck to clk: the BIST request and the TAP's released reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_req", "u_tap.u_rst_sync.rst_n"]
+to = ["u_cdc.u_tap_sync.meta", "u_mbist.u_request_sync.meta"]
+gated_by = ["u_clkrst.rst_int_n"]
+reason = "BIST request held until the run ends, and ignored until the TAP's reset is seen released; the clk domain's own synchronous reset clears the stages"
+
+# pclk data that the clk side takes only when a synchronized request says it is held
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.tmpl_word", "u_regs.tmpl_bank", "u_regs.tmpl_addr"]
+reason = "template word staged in pclk and written by the clk side on the synchronized write request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.frame_p", "u_regs.grain_p"]
+reason = "frame parameters captured by the clk side when it sees the synchronized start request; writes while busy are refused"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.clear_mask", "u_regs.cmd_kind"]
+reason = "command kind and clear mask held with the request until it is acknowledged"
+
+# Supply at the bumps: one 50 um array with VDD and VSS alternating on its sites, fed at three points of the
+# M9 strap of each bump's net under its 16 um pad. The sites are those of a die up to 325 x 175 um.
+[power]
+sources.VDD = [
+  ["M9", 22.5, 19.0], ["M9", 22.5, 25.0], ["M9", 22.5, 31.0],
+  ["M9", 22.5, 119.0], ["M9", 22.5, 125.0], ["M9", 22.5, 131.0],
+  ["M9", 72.5, 69.0], ["M9", 72.5, 75.0], ["M9", 72.5, 81.0],
+  ["M9", 122.5, 19.0], ["M9", 122.5, 25.0], ["M9", 122.5, 31.0],
+  ["M9", 122.5, 119.0], ["M9", 122.5, 125.0], ["M9", 122.5, 131.0],
+  ["M9", 172.5, 69.0], ["M9", 172.5, 75.0], ["M9", 172.5, 81.0],
+  ["M9", 222.5, 19.0], ["M9", 222.5, 25.0], ["M9", 222.5, 31.0],
+  ["M9", 222.5, 119.0], ["M9", 222.5, 125.0], ["M9", 222.5, 131.0],
+  ["M9", 272.5, 69.0], ["M9", 272.5, 75.0], ["M9", 272.5, 81.0]
+]
+sources.VSS = [
+  ["M9", 27.5, 69.0], ["M9", 27.5, 75.0], ["M9", 27.5, 81.0],
+  ["M9", 77.5, 19.0], ["M9", 77.5, 25.0], ["M9", 77.5, 31.0],
+  ["M9", 77.5, 119.0], ["M9", 77.5, 125.0], ["M9", 77.5, 131.0],
+  ["M9", 127.5, 69.0], ["M9", 127.5, 75.0], ["M9", 127.5, 81.0],
+  ["M9", 177.5, 19.0], ["M9", 177.5, 25.0], ["M9", 177.5, 31.0],
+  ["M9", 177.5, 119.0], ["M9", 177.5, 125.0], ["M9", 177.5, 131.0],
+  ["M9", 227.5, 69.0], ["M9", 227.5, 75.0], ["M9", 227.5, 81.0],
+  ["M9", 277.5, 19.0], ["M9", 277.5, 25.0], ["M9", 277.5, 31.0],
+  ["M9", 277.5, 119.0], ["M9", 277.5, 125.0], ["M9", 277.5, 131.0]
+]
