@@ -24,6 +24,7 @@ space := $(subst ,, )
 comma := ,
 
 include tools/tools.mk
+include tools/sim.mk
 
 .PHONY: synth floorplan place pictures check equivalence early bench ci
 synth: $(SYNTH)/owr.v
@@ -127,8 +128,63 @@ early: $(LAYOUT)/5_place.def
 bench:
 	signoff run -j $(THREADS) signoff/owr.toml --only lock,design,bench --out $(BUILD)/signoff-ci
 
+# Scan chains of a netlist, and a shift through each of them
+DFT := $(BUILD)/dft
+SIM_NETLIST ?= $(LAYOUT)/final.v
+XPROP_RTL ?= $(RTL)
+SRAM_MODELS := $(sort $(wildcard tb/models/*.sv))
+
+.PHONY: scan-chains scan-shift xprop-rtl xprop-netlist own-checks check-cases
+
+scan-chains:
+	python3 scripts/scan_chains.py $(SIM_NETLIST)
+
+$(DFT)/cells_L.v: tools/sim.mk
+	@mkdir -p $(DFT)
+	$(call cell_models,$(DFT))
+
+# The include is rewritten on every run, so that the shift follows the netlist's chains
+scan-shift: $(DFT)/cells_L.v
+	@rm -f $(DFT)/scan_chains.svh
+	-@python3 scripts/scan_chains.py --include $(DFT)/scan_chains.svh $(SIM_NETLIST) > $(DFT)/scan_chains.log
+	@test -f $(DFT)/scan_chains.svh || { cat $(DFT)/scan_chains.log; echo "scan: a chain is broken, so nothing is shifted"; exit 1; }
+	@echo "scan: shifting every chain of $(SIM_NETLIST)"
+	@$(call simulate,owr_scan_tb,+incdir+$(DFT) $(call netlist_options,$(DFT)) $(SRAM_MODELS) $(SIM_NETLIST) tests/scan/owr_scan_tb.sv,$(DFT)/scan_shift.log)
+
+# Known control outputs after reset, on the RTL and on a netlist
+xprop-rtl:
+	@mkdir -p $(DFT)
+	@echo "xprop: RTL"
+	@$(call simulate,owr_xprop_tb,$(cell_options) $(SRAM_MODELS) $(XPROP_RTL) tests/xprop/owr_xprop_tb.sv,$(DFT)/xprop_rtl.log)
+
+xprop-netlist: $(DFT)/cells_L.v
+	@echo "xprop: $(SIM_NETLIST)"
+	@$(call simulate,owr_xprop_tb,$(call netlist_options,$(DFT)) $(SRAM_MODELS) $(SIM_NETLIST) tests/xprop/owr_xprop_tb.sv,$(DFT)/xprop_netlist.log)
+
+# Targets that the sign-off command does not measure, on the final layout and its power reports
+CHECK_DEF ?= $(LAYOUT)/final.def
+POWER_DIR ?= $(BUILD)/power
+IDLE_LOG ?= $(BUILD)/power/idle.log
+IDLE_VCD ?= $(BUILD)/power/idle.vcd
+
+own-checks:
+	python3 scripts/check_gating.py $(SIM_NETLIST)
+	python3 scripts/check_vt.py $(CHECK_DEF)
+	python3 scripts/check_power_ratio.py $(POWER_DIR)/idle.rpt $(POWER_DIR)/partial.rpt $(POWER_DIR)/full.rpt
+	python3 scripts/check_sram_idle.py $(IDLE_VCD) $$(awk '/^FIGURE power_start_ns/{print $$3}' $(IDLE_LOG)) $$(awk '/^FIGURE power_end_ns/{print $$3}' $(IDLE_LOG)) --macros 11
+
+# Show that each own check fails on its bad input
+check-cases:
+	! python3 scripts/check_gating.py tests/cases/gating_ungated.v
+	! python3 scripts/check_vt.py tests/cases/vt_slvt_heavy.def
+	! python3 scripts/check_power_ratio.py tests/cases/power_idle_high/idle.rpt tests/cases/power_idle_high/partial.rpt tests/cases/power_idle_high/full.rpt
+	! python3 scripts/check_sram_idle.py tests/cases/sram_idle_access.vcd 100 300
+	! python3 scripts/check_latency.py tests/cases/latency_slow.log
+	! python3 scripts/scan_chains.py tests/cases/scan_chain_cut.v
+	@echo "check-cases: every own check failed on its bad input"
+
 # Everything that CI runs, with a count at the end
-CI_STEPS := bench place equivalence early check pictures
+CI_STEPS := bench place equivalence early check pictures check-cases xprop-rtl latency
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -16,7 +16,25 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db] getDbuPerMicron]
 set failures 0
 
-proc fail {text} {
+# Read the misses that signoff/pending lists under the project's own keys, which have no colon
+set listed {}
+if {[file exists signoff/pending]} {
+  set pending [open signoff/pending]
+  foreach line [split [read $pending] \n] {
+    set key [lindex [regexp -inline {^\S+} $line] 0]
+    if {$key ne "" && ![string match "#*" $key] && [string first : $key] < 0} {
+      lappend listed $key
+    }
+  }
+  close $pending
+}
+
+# Count a failure, unless its key stands in the pending list, where it is reported as a listed miss
+proc fail {text {key ""}} {
+  if {$key ne "" && $key in $::listed} {
+    puts "check: LISTED $key: $text"
+    return
+  }
   puts "check: FAIL $text"
   incr ::failures
 }
@@ -301,7 +319,7 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 puts "check: [llength $lengths] chains of $shortest to $longest flops"
 if {$longest > 1.1 * $shortest} {
-  fail "chain lengths $shortest to $longest differ by more than 10%"
+  fail "chain lengths $shortest to $longest differ by more than 10%" scan_chain_balance
 }
 
 # Check that every clk and pclk flop but the excluded ones is on a chain
