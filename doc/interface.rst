@@ -755,8 +755,9 @@ Where requests meet
    * - Parameter write while BUSY
      - PSLVERR, no effect. Reads are served.
    * - BIST request while BUSY
-     - The run waits for the frame to end, then starts before any later
-       START.
+     - The run waits until the frame has ended and no superblock waits in
+       the stripe buffer, then starts. While it waits outside a frame,
+       ``lf_ready`` is low.
    * - START while BIST runs
      - PSLVERR, and the frame does not start.
    * - START with apply_grain set and ``TMPL_VALID`` clear
@@ -770,8 +771,9 @@ Where requests meet
        captured the new parameters. With both slots full ``lf_ready`` stays
        low.
    * - BIST while superblocks of the next frame wait in the slots
-     - BIST overwrites them. The stager then discards beats up to the next
-       frame's first beat and sets ``STREAM_LOST``.
+     - The run waits, and no data is lost. START is still taken, that frame
+       runs, and BIST starts once it has ended and the stripe buffer is
+       empty. ``lf_ready`` is low while the request waits outside a frame.
    * - Hardware sets a sticky bit in the cycle software clears it
      - The bit stays set.
    * - Both bits of ``TMPL_CTRL`` written
