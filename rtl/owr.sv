@@ -397,8 +397,6 @@ module owr
     .lf_first          (lf_first),
     .lf_ready_q        (lf_ready),
     .st_ready_next     (st_ready_next),
-    .frame_width       (frame.width),
-    .frame_height      (frame.height),
     .slot_release      (slot_release),
     .slot_release_slot (slot_release_slot),
     .wr_en             (wr_en),

@@ -12,8 +12,6 @@ module owr_stager (
   input  logic             lf_ready_q,
   output logic             st_ready_next,
 
-  input  logic [13:0]      frame_width,
-  input  logic [13:0]      frame_height,
 
   input  logic             slot_release,
   input  logic             slot_release_slot,
@@ -67,15 +65,6 @@ module owr_stager (
     end
   end
 
-  // find the frame's last superblock
-  logic [7:0] last_x;
-  logic [7:0] last_y;
-
-  always_ff @(posedge clk) begin
-    last_x <= 8'((frame_width - 14'd1) >> 6);
-    last_y <= 8'((frame_height - 14'd1) >> 6);
-  end
-
   // classify the beat
   logic        beat;
   logic        frame_start;
@@ -87,7 +76,6 @@ module owr_stager (
   logic        drop;
   logic [10:0] position;
   logic        sb_last_beat;
-  logic        frame_last;
 
   assign beat = beat_valid && ready_seen;
   assign frame_start = beat_first && (beat_x == 8'd0) && (beat_y == 8'd0);
@@ -116,7 +104,6 @@ module owr_stager (
 
   assign position = beat_first ? 11'd0 : beat_count;
   assign sb_last_beat = position == 11'(BEATS - 1);
-  assign frame_last = (slot_sb_x[wr_slot] == last_x) && (slot_sb_y[wr_slot] == last_y);
 
   // count beats and resynchronise
   always_ff @(posedge clk) begin
@@ -125,7 +112,9 @@ module owr_stager (
       beat_count <= 11'd0;
       wr_slot <= 1'b0;
     end else if (store) begin
-      discarding <= sb_last_beat && frame_last;
+      // Take the next superblock whatever frame it starts, because the size of a frame that arrives ahead of its
+      // START is not known yet.
+      discarding <= 1'b0;
       beat_count <= sb_last_beat ? 11'd0 : position + 11'd1;
       wr_slot <= wr_slot ^ sb_last_beat;
     end else if (drop) begin
