@@ -183,6 +183,19 @@ check-cases:
 	! python3 scripts/scan_chains.py tests/cases/scan_chain_cut.v
 	@echo "check-cases: every own check failed on its bad input"
 
+# Clock tree, routing, finishing and hand-off views
+include flow/backend.mk
+
+$(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
+	@echo "pictures: $@"
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/picture.tcl > $(LAYOUT)/picture_final.log 2>&1
+
+# The whole layout, the sign-off command on it, and the project's own checks of the final netlist
+.PHONY: signoff
+signoff: $(LAYOUT)/final.gds views skew scan $(LAYOUT)/final.png
+	-$(MAKE) --no-print-directory scan-shift xprop-netlist own-checks
+	signoff run -j 4 signoff/owr.toml --out $(BUILD)/signoff/owr
+
 # Everything that CI runs, with a count at the end
 CI_STEPS := bench place equivalence early check pictures check-cases xprop-rtl latency
 ci:

@@ -73,7 +73,10 @@ if {$free < $east_free} {
 set store [get_full_name [get_cells -filter "ref_name == fakeram7_256x32" *]]
 set store_master [$db findMaster fakeram7_256x32]
 set store_width [expr {[$store_master getWidth] / double($dbu)}]
-place_macro -macro_name $store -location [list [expr {$joint - $store_width / 2}] [expr {$y + $bank_height}]] \
+# Lift it two rows (0.54 um) off T0, because its rd_out[0] pin lies 48 nm above its own bottom edge and
+# breaks M4 spacing to T0's obstruction when the two abut.
+set store_lift 0.54
+place_macro -macro_name $store -location [list [expr {$joint - $store_width / 2}] [expr {$y + $bank_height + $store_lift}]] \
   -orientation $offset_store_orient
 
 # Fix the macros

@@ -118,7 +118,8 @@ if {$east < $east_free} {
 }
 set joint [[[lindex $banks 5] getBBox] xMax]
 set store_box [$store getBBox]
-if {[$store_box yMin] != [[[lindex $banks 5] getBBox] yMax] || [$store_box xMin] >= $joint || [$store_box xMax] <= $joint} {
+set store_lift [um [expr {[$store_box yMin] - [[[lindex $banks 5] getBBox] yMax]}]]
+if {$store_lift < 0 || $store_lift > 1.08 || [$store_box xMin] >= $joint || [$store_box xMax] <= $joint} {
   fail "the offset store does not stand on the joint of S5 and T0"
 }
 if {[$store getOrient] ne $offset_store_orient} {

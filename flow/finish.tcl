@@ -1,0 +1,47 @@
+# Finishing
+
+source flow/settings.tcl
+source flow/corners.tcl
+
+read_db $::env(LAYOUT_DIR)/7_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_sdc flow/backend.sdc
+set_propagated_clock [all_clocks]
+
+# Write the netlist without filler cells
+write_verilog $::env(LAYOUT_DIR)/final.v
+
+# Fill the rows with filler cells alone
+# Decap cells carry M1 shapes that could break spacing to the routed wires.
+filler_placement [lmap master {FILLER FILLERxp5} { string cat $master _ASAP7_75t_* }]
+global_connect
+
+# Check placement, supplies and antennas
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+check_antennas -report_file $::env(LAYOUT_DIR)/final_antenna.rpt
+
+# Write the layout and abstract before extraction, which drops the router's patches
+write_db $::env(LAYOUT_DIR)/final.odb
+write_def $::env(LAYOUT_DIR)/final.def
+write_abstract_lef -bloat_occupied_layers $::env(LAYOUT_DIR)/final.lef
+
+# Extract, and write the parasitics and constraints
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(LAYOUT_DIR)/final.spef
+write_sdc -no_timestamp $::env(LAYOUT_DIR)/final.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(LAYOUT_DIR)/final.spef
+}
+
+# Report both corners on the extracted wires
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $::env(LAYOUT_DIR)/final_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $::env(LAYOUT_DIR)/final_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
