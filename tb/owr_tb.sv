@@ -1029,6 +1029,30 @@ module owr_tb;
     if (tap_tdo_en !== 1'b0) enable_ok = 1'b0;
   endtask
 
+  // The same scan with a stop in Pause after the first split bits, and a second pass through Exit2
+  task automatic tap_scan_paused(bit instruction, int length, int split, logic [63:0] data_in, output logic [63:0] data_out);
+    bit tdo;
+    bit unused;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    if (instruction) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int k = 0; k < length; k++) begin
+      tap_step(k == split - 1 || k == length - 1, data_in[k], tdo);
+      data_out[k] = tdo;
+      if (k == split - 1) begin
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        if (tap_tdo_en !== 1'b0) fail("tap_tdo_en high in Pause");
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+      end
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
   task automatic tap_instruction(logic [3:0] code, output logic [3:0] captured);
     logic [63:0] out;
     bit enable_ok;
@@ -1719,6 +1743,9 @@ module owr_tb;
 
     // pclk alone after an odd number of frames
     note("pclk reset alone after one frame");
+    apb_write(REG_STATUS, 32'hff00);
+    apb_write(REG_IRQ_ENABLE, 32'h3f00);
+    for (int k = 0; k < 3; k++) apb_write(REG_TMPL_DATA0 + 12'(4 * k), 32'h5a5a_0000 + k);
     bursts = bursts_accepted;
     @(negedge pclk);
     presetn = 1'b0;
@@ -1732,6 +1759,9 @@ module owr_tb;
     join
     apb_expect(REG_FRAME_SIZE, 32'h0, 32'hffffffff, "FRAME_SIZE after the pclk reset");
     apb_expect(REG_GRAIN_CTRL, 32'h0, 32'hffffffff, "GRAIN_CTRL after the pclk reset");
+    apb_expect(REG_IRQ_ENABLE, 32'h0, 32'hffffffff, "IRQ_ENABLE after the pclk reset");
+    for (int k = 0; k < 4; k++) apb_expect(REG_TMPL_DATA0 + 12'(4 * k), 32'h0, 32'hffffffff, "staging word after the pclk reset");
+    apb_expect(REG_STATUS, 32'h0, 32'h3f08, "sticky bits and CLK_RESET_ACTIVE after a pclk reset alone");
     repeat (200) @(negedge pclk);
     read_status(status);
     if (status[STATUS_BUSY]) fail("pclk reset alone started a frame");
@@ -2038,6 +2068,10 @@ module owr_tb;
     apb_write(REG_TMPL_ADDR, 32'h100);
     for (int k = 0; k < 5; k++) load_template_word(frame, 1, k);
     apb_expect(REG_TMPL_ADDR, 32'h105, 32'h3ff, "TMPL_ADDR after five words");
+    apb_write(REG_TMPL_DATA3, 32'hab00_0000 | (32'(frame.template_word(1, 5) >> 96) & 32'h00ff_ffff));
+    apb_expect(REG_TMPL_DATA3, 32'hab00_0000 | (32'(frame.template_word(1, 5) >> 96) & 32'h00ff_ffff), 32'hffffffff,
+               "TMPL_DATA3 after a commit with the ignored byte set");
+    apb_expect(REG_TMPL_ADDR, 32'h106, 32'h3ff, "TMPL_ADDR after six words");
 
     plain_waits_max = 0;
     commit_waits_max = 0;
@@ -2104,6 +2138,17 @@ module owr_tb;
     tap_data(32, 64'h0, captured);
     expect_equal("IDCODE", captured[31:0], IDCODE_VALUE);
 
+    note("Pause-IR and Pause-DR in the middle of a scan");
+    tap_scan_paused(1'b1, 4, 2, 64'(IR_BYPASS), captured);
+    expect_equal("Capture-IR through Pause-IR", captured[3:0], 4'b0001);
+    pattern = {owr_random::next(), owr_random::next()};
+    tap_scan_paused(1'b0, 40, 13, pattern, captured);
+    expect_equal("BYPASS capture bit through Pause-DR", captured[0], 0);
+    expect_equal("BYPASS data through Pause-DR", captured[39:1], pattern[38:0]);
+    tap_scan_paused(1'b1, 4, 3, 64'(IR_IDCODE), captured);
+    tap_scan_paused(1'b0, 32, 20, 64'h0, captured);
+    expect_equal("IDCODE through Pause-DR", captured[31:0], IDCODE_VALUE);
+
     note("BIST register before any run");
     tap_instruction(IR_BIST, ir);
     tap_read_bist(bist);
@@ -2142,15 +2187,22 @@ module owr_tb;
     real started;
     real limit;
     started = -1.0;
-    limit = now_ns() + 200000.0;
+    limit = now_ns() + 20000.0;
     do begin
       read_status(status);
-      if (status[STATUS_BIST_BUSY] && started < 0.0) started = now_ns();
-      if (lf_ready !== 1'b0) fail($sformatf("%s: lf_ready high during BIST", what));
+      if (status[STATUS_BIST_BUSY] && started < 0.0) begin
+        started = now_ns();
+        limit = started + 20000.0;
+      end
+      if (started >= 0.0 && lf_ready !== 1'b0) fail($sformatf("%s: lf_ready high during BIST", what));
     end while ((started < 0.0 || status[STATUS_BIST_BUSY]) && now_ns() < limit);
+    if (started < 0.0) begin
+      fail($sformatf("%s: BIST_BUSY not set within 20 us of the request", what));
+      seconds_ns = -1.0;
+      return;
+    end
     seconds_ns = now_ns() - started;
-    if (started < 0.0) fail($sformatf("%s: BIST_BUSY never set", what));
-    if (status[STATUS_BIST_BUSY]) fail($sformatf("%s: BIST_BUSY still set after 200 us", what));
+    if (status[STATUS_BIST_BUSY]) fail($sformatf("%s: BIST_BUSY still set 20 us after the run started", what));
     if (status[STATUS_TMPL_VALID]) fail($sformatf("%s: TMPL_VALID still set after BIST overwrote the banks", what));
     // The TAP may still show busy for a few TCK cycles after STATUS, because its acknowledge crosses later
     for (int k = 0; k < 10; k++) begin
@@ -2175,6 +2227,8 @@ module owr_tb;
       fail($sformatf("%s: BIST_BUSY high for %0.0f ns, expected about 7680 cycles", what, seconds_ns));
   endfunction
 
+  bit late_beats_sent;
+
   task automatic test_bist();
     logic [63:0] captured;
     logic [3:0] ir;
@@ -2186,6 +2240,7 @@ module owr_tb;
     real run_ns;
     string stuck_path;
     bit stuck;
+    plan_t p;
 
     stuck = $value$plusargs("sram_stuck=%s", stuck_path);
     if (stuck) note($sformatf("macro fault injected at %s", stuck_path));
@@ -2257,6 +2312,100 @@ module owr_tb;
     memory.check_frame(frame, "frame after BIST");
     read_status(status);
     if (status[STATUS_STREAM_LOST]) fail("STREAM_LOST set with no beat discarded");
+
+    // START close to a BIST request is either refused or runs its frame before BIST
+    note("START at several delays after Update-DR of a BIST request");
+    p = owr_stimulus::plan(128, 64, 1'b1, FORMAT_P010);
+    p.grain = 1'b0;
+    begin
+      int refused;
+      int started;
+      bit error;
+      logic [31:0] data;
+      refused = 0;
+      started = 0;
+      for (int delay = 0; delay < 8; delay++) begin
+        frame = stimulus.make_frame(p);
+        raster_order(frame, order);
+        memory.clear();
+        program_frame(frame);
+        fork
+          tap_data(16, 64'h1, captured);
+          begin
+            wait (tap_state == UPDATE_DR);
+            repeat (delay) @(negedge pclk);
+            apb_access(1'b1, REG_CTRL, 32'h1, data);
+            error = apb_last_error;
+          end
+        join
+        if (error) begin
+          refused++;
+          bist_wait($sformatf("run with START refused %0d cycles after Update-DR", delay), bist, run_ns);
+          read_status(status);
+          if (status[STATUS_BUSY]) fail("frame running after a refused START");
+        end else begin
+          started++;
+          stream_frame(frame, order, 0, order.size() * BEATS_PER_SB - 1);
+          wait_done("frame started beside a BIST request", 1000.0);
+          memory.check_frame(frame, "frame started beside a BIST request");
+          bist_wait($sformatf("run after a frame started %0d cycles after Update-DR", delay), bist, run_ns);
+        end
+        bist_judge("run beside a START", bist, stuck, -1.0);
+      end
+      note($sformatf("START beside a BIST request: %0d refused, %0d started", refused, started));
+      if (refused == 0) fail("no START beside a BIST request was refused");
+    end
+
+    // superblocks of the next frame wait in the slots, and the run waits for them
+    note("BIST request while superblocks of the next frame wait in the slots");
+    p = owr_stimulus::plan(64, 128, 1'b1, FORMAT_P010);
+    p.grain = 1'b0;
+    frame = stimulus.make_frame(p);
+    raster_order(frame, order);
+    apb_write(REG_STATUS, 32'hff00);
+    stream_frame(frame, order, 0, BEATS_PER_SB + 99);
+    tap_data(16, 64'h1, captured);
+    late_beats_sent = 1'b0;
+    fork
+      begin
+        stream_frame(frame, order, BEATS_PER_SB + 100, 2 * BEATS_PER_SB - 1);
+        late_beats_sent = 1'b1;
+      end
+    join_none
+    begin
+      int unsigned beats;
+      beats = beats_accepted;
+      for (int k = 0; k < 5000; k++) begin
+        @(negedge clk);
+        if (lf_ready !== 1'b0) fail("lf_ready high while a BIST request waits outside a frame");
+      end
+      read_status(status);
+      if (status[STATUS_BIST_BUSY]) fail("BIST started over superblocks waiting in the slots");
+      if (beats_accepted != beats) fail("beat taken while a BIST request waits outside a frame");
+    end
+    memory.clear();
+    program_frame(frame);
+    start_frame("frame waiting beside a BIST request");
+    wait_done("frame waiting beside a BIST request", 100.0);
+
+    // A frame that never ends holds the run off for good, so end the test here.
+    read_status(status);
+    if (status[STATUS_BUSY]) begin
+      finish_run();
+      return;
+    end
+    while (!late_beats_sent) @(negedge clk);
+    memory.check_frame(frame, "frame waiting beside a BIST request");
+    bist_wait("run after the waiting frame", bist, run_ns);
+    bist_judge("run after the waiting frame", bist, stuck, -1.0);
+    read_status(status);
+    if (status[STATUS_STREAM_LOST]) fail("STREAM_LOST set although the run waited for the slots");
+
+    note("template load after the runs");
+    stimulus.randomize_templates_quick(1'b1);
+    frame = stimulus.make_frame(owr_stimulus::plan(64, 64, 1'b1, FORMAT_8BIT));
+    load_templates(frame);
+    run_raster_frame(frame, "frame after the START and BIST mix");
   endtask
 
   // wake from a closed gate: a single beat, a gap and a burst
@@ -2365,6 +2514,31 @@ module owr_tb;
     third = stimulus.make_frame(p);
     run_raster_frame(third, "third");
     repeat (200) @(negedge pclk);
+    read_status(status);
+    if (status[STATUS_BUSY] || status[STATUS_STREAM_LOST] || status[STATUS_TAG_ERR])
+      fail($sformatf("STATUS 0x%08h after the third frame", status));
+
+    // the last superblock of a one-superblock frame is (0,0), the first of every frame
+    note("wider frame streamed before its START, after a frame of one superblock");
+    p = owr_stimulus::plan(64, 64, 1'b1, FORMAT_P010);
+    p.grain = 1'b0;
+    first = stimulus.make_frame(p);
+    run_raster_frame(first, "one superblock");
+    p = owr_stimulus::plan(128, 64, 1'b1, FORMAT_P010);
+    p.grain = 1'b0;
+    second = stimulus.make_frame(p);
+    raster_order(second, second_order);
+    memory.clear();
+    fork
+      stream_frame(second, second_order, 0, second_order.size() * BEATS_PER_SB - 1);
+      begin
+        repeat (500) @(negedge pclk);
+        program_frame(second);
+        start_frame("two superblocks after one");
+      end
+    join
+    wait_done("two superblocks after one", 100.0);
+    memory.check_frame(second, "two superblocks after one");
     read_status(status);
     if (status[STATUS_BUSY] || status[STATUS_STREAM_LOST] || status[STATUS_TAG_ERR])
       fail($sformatf("STATUS 0x%08h after the last frame", status));

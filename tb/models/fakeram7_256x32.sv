@@ -18,12 +18,13 @@ module fakeram7_256x32 (
 
   logic [31:0] stuck_mask = '0;
 
+  string stuck_path;
+  string instance_path;
+
   initial begin
-    string path;
-    string here;
-    here = $sformatf("%m");
-    if ($value$plusargs("sram_stuck=%s", path) && path.len() > 0 && path.len() <= here.len()
-        && here.substr(here.len() - path.len(), here.len() - 1) == path) begin
+    instance_path = $sformatf("%m");
+    if ($value$plusargs("sram_stuck=%s", stuck_path) && stuck_path.len() > 0 && stuck_path.len() <= instance_path.len()
+        && instance_path.substr(instance_path.len() - stuck_path.len(), instance_path.len() - 1) == stuck_path) begin
       stuck_mask[STUCK_BIT] = 1'b1;
       $display("%m: bit %0d of word %0d stuck at 1", STUCK_BIT, STUCK_WORD);
     end
