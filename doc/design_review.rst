@@ -5,9 +5,9 @@ Adare-OWR design review
 The plan was reviewed before any design work, from the requirements and the
 plan alone. Each fault below was shown on a concrete case worked through the
 plan, and the plan was fixed before the RTL was written. You will find the
-fixed design in the specification. No test has run yet, and the covering tests are
-all marked planned. Bench runs are named by their ``+test=`` argument to the
-testbench ``owr_tb``.
+fixed design in the specification. Bench runs are named by their ``+test=``
+argument to the testbench ``owr_tb``, and the status gives the result at the
+current commit, or of the layout run named.
 
 
 First review
@@ -15,7 +15,7 @@ First review
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 28 18 6
+   :widths: 6 30 7 26 17 14
 
    * - ID
      - Failing case
@@ -36,7 +36,7 @@ First review
      - ``+test=gating``: idle until the gate closes, then one beat, a gap
        and a burst. Assertions on handshakes with the clock stopped, the
        first write within six edges and 1536 beats a superblock.
-     - planned
+     - passes: ``gating`` run, and 5 edges in the latency bench
    * - DR2
      - Crossings built from toggles, reset from one side. ``presetn`` alone
        clears the start toggle while the clk copy is 1, and a frame starts
@@ -51,7 +51,7 @@ First review
        after an odd number of template words and a full reload.
        ``+test=bist``: TAP reset after a run. Assertion of one clk event for
        each request.
-     - planned
+     - passes: ``resets`` and ``bist`` runs
    * - DR3
      - ``rst_n`` alone at beat 700 of a superblock while the source holds
        that beat. After release beat 700 is taken as Y row 0 and all later
@@ -63,7 +63,7 @@ First review
        ``STREAM_LOST``.
      - ``+test=resets``: clk reset mid-superblock with the source still
        sending, then a normal frame and a 64x64 frame against the model.
-     - planned
+     - passes: ``resets`` run
    * - DR4
      - BIST is started from the TAP at an idle block. The datapath and the
        AXI manager are empty, so the root gate closes two cycles into March
@@ -74,7 +74,7 @@ First review
      - ``+test=bist`` started with the gate closed, and the same run on the
        final netlist. Assertion that the enable never falls during BIST, and
        an injected macro fault that sets one fail bit.
-     - planned
+     - passes on the RTL: ``bist`` run, stuck bit in T3 sets its fail bit alone. Final netlist not run
    * - DR5
      - The wake group was clocked from the root, 180 to 300 ps ahead of the
        gated registers at SS. Paths from status flops to the wake controller
@@ -86,7 +86,7 @@ First review
        period less that latency.
      - Sign-off timing (clocks, port skew) at SS and FF, and the skew script
        after the clock tree.
-     - planned
+     - passes: skew 38.8 ps, port skew 14.1 ps in sign-off timing of run route1
    * - DR6
      - VSS bumps offset by 25 um from a VDD array gave 18 VDD and 10 VSS
        bumps on 290 x 145 um, with no VSS along the south edge over the
@@ -96,7 +96,7 @@ First review
        one checkerboard array (R6).
      - Sign-off IR with the sources at the bump pads, worst drop per rail
        against 15 mV.
-     - planned
+     - replaced by R6
    * - DR7
      - At 4K60 a beat arrives every 5.36 cycles, and the stager always holds
        part of a superblock, which keeps the root gate open. The ratio to
@@ -109,7 +109,7 @@ First review
      - Power of the routed netlist at SS for ``+test=workload`` and
        ``+test=partial``, ratio at most 0.40. Open-cycle counters of each
        branch gate in ``+test=partial``.
-     - planned
+     - open: power of idle and partial load not measured yet
    * - DR8
      - With Cb rows 0 to 15 and Cr rows 16 to 31 in one bank, a chroma
        overlap row sends Cb current and Cr above to T2 and the other two
@@ -119,7 +119,7 @@ First review
        T3, one bank for each chroma stream.
      - Assertion that no two streams use one bank in the same cycle of an
        overlap row. Stall count per superblock in ``+test=workload``.
-     - planned
+     - assertion active in every bench run, none fired
    * - DR9
      - In tile order superblock (X-1,Y) overwrites entry 2X-1 just before
        (X,Y) needs it, and the above-left value is not found: 8,092
@@ -129,7 +129,7 @@ First review
        carried forward. It is regenerated only at a tile's first column.
      - ``+test=tiles`` against the model, with branch coverage of both paths
        and the regeneration count printed.
-     - planned
+     - passes: ``tiles`` run against the model
    * - DR10
      - At w = 1919 the standard clamps the second luma sample of the last
        chroma column to column 1918. Averaging with padding column 1919
@@ -138,7 +138,7 @@ First review
      - Clamp to column w-1 as the standard does.
      - ``+test=formats`` with 65 x 34 and a 1919 x 1080 window whose
        padding differs from the edge sample, against the model.
-     - planned
+     - passes: ``formats`` run against the model
    * - DR11
      - Eleven macros in pairs leave the offset store alone with a sixth
        channel: 301.6 um of row in a 290 um core.
@@ -147,7 +147,7 @@ First review
        T0. Five pairs make a row of 247 um plus the free east strip.
      - CI floorplan check (outline, macros inside the core, orientation)
        and the early sign-off check on the first placed DEF.
-     - planned
+     - passes: floorplan check and early sign-off on the placed DEF
    * - DR12
      - A 60 ps early macro clock plus about 30 ps of tree spread and OCV
        gives 90 to 105 ps of skew against 80.
@@ -156,7 +156,7 @@ First review
        (about 2,000 cells).
      - Skew script over registers and macro clock pins, hold slack at FF in
        sign-off timing.
-     - planned
+     - passes: SRAM clocks 3 to 15 ps early, hold +7.8 ps at FF in route1
    * - DR13
      - The kit's SRAM model ORs writes into the array and drives X when
        ``ce_in`` is low. A design that reuses held read data, or a BIST that
@@ -167,7 +167,7 @@ First review
        only in the cycle it returns.
      - All bench runs use that model. A planted use of stale read data
        must fail the bench.
-     - planned
+     - passes: a planted repeat read fails ``tiles``, ``formats`` and ``frames``
    * - DR14
      - The input gives at most four samples a cycle, and a fifth lane idles in
        steady state and looks like logic added to reach a size.
@@ -178,7 +178,7 @@ First review
        off is corrected, not padded.
      - ``bench_gsamples_per_s`` of ``+test=workload`` at the chosen LANES,
        and the cell count of the first synthesis in the run records.
-     - planned
+     - passes: 3.914 Gsamples/s at LANES = 4, cell counts in run record 001
 
 The review also recomputed and found sound the rates and sizes, the stripe
 bank map and its bandwidth, the template windows and their 576 words, the
@@ -194,7 +194,7 @@ The fixed plan was reviewed again and six more cases were found.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 28 18 6
+   :widths: 6 30 7 26 17 14
 
    * - ID
      - Failing case
@@ -212,7 +212,7 @@ The fixed plan was reviewed again and six more cases were found.
        its parameters. BUSY excludes waiting slots, and a frame ends by its
        superblock count and its last response.
      - ``+test=frames``
-     - planned
+     - passes: ``frames`` run, after a stager fault that this run found was fixed
    * - R2
      - Back-end gate with samples in the lanes. The branch closes on "no
        slot ready and no burst open" while the last groups of a superblock
@@ -223,7 +223,7 @@ The fixed plan was reviewed again and six more cases were found.
        packer and AXI manager are all empty, with no template write or BIST
        active.
      - ``+test=gating``
-     - planned
+     - passes: ``gating`` run
    * - R3
      - Synchronous reset behind closed gates. ``rst_n`` is asserted while the
        root gate is closed, the gated flops get no edge and keep their
@@ -232,7 +232,7 @@ The fixed plan was reviewed again and six more cases were found.
      - A clk reset forces all gates open, and the internal reset lasts at
        least four clk edges with them open.
      - ``+test=resets``, reset with the gates closed and in mid-traffic
-     - planned
+     - passes: ``resets`` run
    * - R4
      - Random TAP state with TCK stopped. At power-up without TCK the TAP's
        synchronous reset does not act, and a random BIST request starts BIST
@@ -243,7 +243,7 @@ The fixed plan was reviewed again and six more cases were found.
        released the TAP.
      - ``+test=tap`` from a random start state with TCK stopped, and the
        four-state simulation of the outputs after reset
-     - planned
+     - passes: ``tap`` and ``bist`` runs and the four-state reset bench
    * - R5
      - Short clk reset re-running an aborted request. An ``rst_n`` pulse
        shorter than the synchronizer delay returns the clk side to idle
@@ -254,7 +254,7 @@ The fixed plan was reviewed again and six more cases were found.
        it and the request is low, and accepts no new request before then.
        A frame never starts twice.
      - ``+test=resets``
-     - planned
+     - passes: ``resets`` run
    * - R6
      - Bumps at twice the pitch's count. One 50 um array per rail puts 36
        sites on 290 x 145 um, where the package has one 50 um array for
@@ -264,4 +264,4 @@ The fixed plan was reviewed again and six more cases were found.
        each on the first outline. The M9 straps and the IR feed points are
        laid out for it.
      - Sign-off IR at the bump pads, CI floorplan check
-     - planned
+     - open: sign-off IR of route1 reads 3.47% on VDD and 3.34% on VSS against 2.4%

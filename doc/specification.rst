@@ -152,9 +152,12 @@ one file.
      - frame control, reset synchronizers, gates and wake control, crossings
      - 600
 
-Synthesis comes to about 47,000 cells. Hold buffers at the SRAM inputs, repair
-and the clock tree add about 5,000 at placement. There are about 7,300 flops
-on clk, 1,100 on pclk and 100 on tck. SRAMs, clock gates and synchronizers
+The plan estimated about 47,000 cells from synthesis and 5,000 more from hold
+buffers, repair and the clock tree. The first synthesis at LANES = 4, the
+smallest count in the customer's range, gave 60,774 cells and about 15,600
+flops (14,442 on clk, 1,104 on pclk and the rest on tck), so the planned size
+is corrected to about 76,000 placed standard cells rather than padded or cut.
+The run records derive the figures. SRAMs, clock gates and synchronizers
 are instantiated only through the wrappers ``owr_sram_256x128``,
 ``owr_sram_256x32``, ``owr_icg``, ``owr_sync`` and ``owr_rst_sync``.
 
@@ -552,7 +555,9 @@ The outline is a rectangle twice as wide as it is high, at 54% utilization
      - 22,200 / 0.54
 
 At 2:1 that is about 287 x 143 um, rounded to a first outline of about
-290 x 145 um. It is fixed from the first full pass.
+290 x 145 um. With the corrected cell count the floorplan script sizes the die
+for 54% and came to 315.36 x 157.68 um at the first full pass, which is the
+outline to freeze.
 
 Macro row
 ---------
@@ -781,8 +786,11 @@ Scan
 ----
 
 All clk and pclk flops are scanned except the reset synchronizers. The TAP is
-not scanned. Chains stay within one clock domain and need no lockup latches,
-and their lengths are within 10% of each other.
+not scanned. Chains stay within one clock domain and need no lockup latches.
+The plan wanted their lengths within 10% of each other. With the flop counts
+of the first synthesis that cannot hold on 16 ports: the split of 14 clk and
+2 pclk chains below keeps the longest chain shortest (about 1,030 flops on clk
+against 552 on pclk), and the difference is listed as an open item.
 
 .. list-table::
    :header-rows: 1
@@ -795,7 +803,7 @@ and their lengths are within 10% of each other.
    * - clk
      - 14
      - ``scan_in[13:0]``, ``scan_out[13:0]``
-     - about 520 (7,300 / 14)
+     - about 1,030 (14,442 / 14)
    * - pclk
      - 2
      - ``scan_in[15:14]``, ``scan_out[15:14]``

@@ -1,0 +1,64 @@
+====
+Runs
+====
+
+Each row is one run of the flow on the full design at LANES = 4. Slack is at
+SS (0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, hold at FF
+with 8 ps. Until the tree is built the clocks are ideal. Cells count placed
+standard cells without taps, end caps and fillers. Records of the runs that
+decided something are linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 9 9 9 9 8 12 18
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells / area
+     - Record
+   * - syn1
+     - d2cc3a3 (before grain size cuts)
+     - synthesis
+     - -22 (estimate)
+     -
+     -
+     -
+     -
+     - 63,667 / 23,789 um2 with macros
+     - 001 First synthesis
+   * - syn2
+     - d2cc3a3
+     - synthesis
+     - -8 (estimate)
+     -
+     -
+     -
+     -
+     - 60,774 / 23,618 um2 with macros
+     - 001 First synthesis
+   * - place1
+     - d2cc3a3
+     - detailed placement
+     - +21.4
+     - 0
+     -
+     -
+     -
+     - 69,739 / 54.1% util.
+     - 002 First placement
+   * - route1
+     - c93f59f
+     - finished, GDS
+     - +28.6
+     - 0
+     - +7.8
+     - none (67 edges over the derated capacity, all with free tracks)
+     - 1
+     - 76,153 / 56.0% util.
+     - 003 First routed pass
