@@ -366,11 +366,11 @@ for a START do not count. The frame ends when all its superblocks,
 ceil(W/64) x ceil(H/64) of them, have been read and all bursts have their
 responses. ``DONE`` is then set.
 
-A BIST request that arrives during a frame waits for the frame to end. BIST
-then overwrites all macros, including superblocks of the next frame that wait
-in the stripe buffer and the templates. It therefore clears ``TMPL_VALID``,
-and the stager discards beats up to the next frame's first beat. While BIST
-runs ``lf_ready`` is low.
+A BIST request waits until no frame is busy and no superblock waits in the
+stripe buffer, so no streamed data is lost. While it waits outside a frame,
+and while BIST runs, ``lf_ready`` is low. A START is still taken while the
+request waits, which lets superblocks that wait for their START go through
+first. BIST overwrites the template banks, so it clears ``TMPL_VALID``.
 
 
 Clocking
