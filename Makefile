@@ -126,7 +126,7 @@ early: $(LAYOUT)/5_place.def
 	signoff run -j $(THREADS) signoff/owr.toml --early $(LAYOUT)/5_place.def
 
 bench:
-	signoff run -j $(THREADS) signoff/owr.toml --only lock,design,bench --out $(BUILD)/signoff-ci
+	signoff run -j $(THREADS) signoff/owr.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
 # Scan chains of a netlist, and a shift through each of them
 DFT := $(BUILD)/dft
