@@ -16,18 +16,22 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build the core grid from rails to the M9 pairs under the bump columns
-# Each bump column alternates VDD and VSS, so it gets one strap of each net, 5 um apart under the pad.
+# Build the core grid from rails to the M8 and M9 meshes
+# VDD and VSS alternate on M9 every 5 um from the bump columns, so that every 16 um pad of the checkerboard
+# covers a whole strap of its own net. Only supplies use M8 and M9, so both are made wide.
 set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db] getDbuPerMicron])}]
-set pair_offset [expr {$bump_offset - $core_x - 2.5}]
+set m9_width 4.0
+set m9_gap 1.0
+set m9_pitch [expr {2 * ($m9_width + $m9_gap)}]
+set m9_offset [expr {fmod($bump_offset - $core_x - ($m9_width + $m9_gap) / 2.0, $m9_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch $bump_pitch -offset $pair_offset
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_gap -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -87,28 +87,28 @@ scheme = "qualified"
 from = ["u_regs.clear_mask", "u_regs.cmd_kind"]
 reason = "command kind and clear mask held with the request until it is acknowledged"
 
-# Supply at the bumps: one 50 um array with VDD and VSS alternating on its sites, fed at three points of the
-# M9 strap of each bump's net under its 16 um pad. The sites are those of a die up to 325 x 175 um.
+# Supply at the bumps: one 50 um array with VDD and VSS alternating on its sites, fed along the whole 4 um M9 strap
+# of each bump's net under its 16 um pad. The sites are those of a die up to 325 x 175 um.
 [power]
 sources.VDD = [
-  ["M9", 22.5, 19.0], ["M9", 22.5, 25.0], ["M9", 22.5, 31.0],
-  ["M9", 22.5, 119.0], ["M9", 22.5, 125.0], ["M9", 22.5, 131.0],
-  ["M9", 72.5, 69.0], ["M9", 72.5, 75.0], ["M9", 72.5, 81.0],
-  ["M9", 122.5, 19.0], ["M9", 122.5, 25.0], ["M9", 122.5, 31.0],
-  ["M9", 122.5, 119.0], ["M9", 122.5, 125.0], ["M9", 122.5, 131.0],
-  ["M9", 172.5, 69.0], ["M9", 172.5, 75.0], ["M9", 172.5, 81.0],
-  ["M9", 222.5, 19.0], ["M9", 222.5, 25.0], ["M9", 222.5, 31.0],
-  ["M9", 222.5, 119.0], ["M9", 222.5, 125.0], ["M9", 222.5, 131.0],
-  ["M9", 272.5, 69.0], ["M9", 272.5, 75.0], ["M9", 272.5, 81.0]
+  ["M9", 22.5, 19.0], ["M9", 22.5, 23.0], ["M9", 22.5, 27.0], ["M9", 22.5, 31.0],
+  ["M9", 22.5, 119.0], ["M9", 22.5, 123.0], ["M9", 22.5, 127.0], ["M9", 22.5, 131.0],
+  ["M9", 72.5, 69.0], ["M9", 72.5, 73.0], ["M9", 72.5, 77.0], ["M9", 72.5, 81.0],
+  ["M9", 122.5, 19.0], ["M9", 122.5, 23.0], ["M9", 122.5, 27.0], ["M9", 122.5, 31.0],
+  ["M9", 122.5, 119.0], ["M9", 122.5, 123.0], ["M9", 122.5, 127.0], ["M9", 122.5, 131.0],
+  ["M9", 172.5, 69.0], ["M9", 172.5, 73.0], ["M9", 172.5, 77.0], ["M9", 172.5, 81.0],
+  ["M9", 222.5, 19.0], ["M9", 222.5, 23.0], ["M9", 222.5, 27.0], ["M9", 222.5, 31.0],
+  ["M9", 222.5, 119.0], ["M9", 222.5, 123.0], ["M9", 222.5, 127.0], ["M9", 222.5, 131.0],
+  ["M9", 272.5, 69.0], ["M9", 272.5, 73.0], ["M9", 272.5, 77.0], ["M9", 272.5, 81.0]
 ]
 sources.VSS = [
-  ["M9", 27.5, 69.0], ["M9", 27.5, 75.0], ["M9", 27.5, 81.0],
-  ["M9", 77.5, 19.0], ["M9", 77.5, 25.0], ["M9", 77.5, 31.0],
-  ["M9", 77.5, 119.0], ["M9", 77.5, 125.0], ["M9", 77.5, 131.0],
-  ["M9", 127.5, 69.0], ["M9", 127.5, 75.0], ["M9", 127.5, 81.0],
-  ["M9", 177.5, 19.0], ["M9", 177.5, 25.0], ["M9", 177.5, 31.0],
-  ["M9", 177.5, 119.0], ["M9", 177.5, 125.0], ["M9", 177.5, 131.0],
-  ["M9", 227.5, 69.0], ["M9", 227.5, 75.0], ["M9", 227.5, 81.0],
-  ["M9", 277.5, 19.0], ["M9", 277.5, 25.0], ["M9", 277.5, 31.0],
-  ["M9", 277.5, 119.0], ["M9", 277.5, 125.0], ["M9", 277.5, 131.0]
+  ["M9", 27.5, 69.0], ["M9", 27.5, 73.0], ["M9", 27.5, 77.0], ["M9", 27.5, 81.0],
+  ["M9", 77.5, 19.0], ["M9", 77.5, 23.0], ["M9", 77.5, 27.0], ["M9", 77.5, 31.0],
+  ["M9", 77.5, 119.0], ["M9", 77.5, 123.0], ["M9", 77.5, 127.0], ["M9", 77.5, 131.0],
+  ["M9", 127.5, 69.0], ["M9", 127.5, 73.0], ["M9", 127.5, 77.0], ["M9", 127.5, 81.0],
+  ["M9", 177.5, 19.0], ["M9", 177.5, 23.0], ["M9", 177.5, 27.0], ["M9", 177.5, 31.0],
+  ["M9", 177.5, 119.0], ["M9", 177.5, 123.0], ["M9", 177.5, 127.0], ["M9", 177.5, 131.0],
+  ["M9", 227.5, 69.0], ["M9", 227.5, 73.0], ["M9", 227.5, 77.0], ["M9", 227.5, 81.0],
+  ["M9", 277.5, 19.0], ["M9", 277.5, 23.0], ["M9", 277.5, 27.0], ["M9", 277.5, 31.0],
+  ["M9", 277.5, 119.0], ["M9", 277.5, 123.0], ["M9", 277.5, 127.0], ["M9", 277.5, 131.0]
 ]
