@@ -264,4 +264,4 @@ The fixed plan was reviewed again and six more cases were found.
        each on the first outline. The M9 straps and the IR feed points are
        laid out for it.
      - Sign-off IR at the bump pads, CI floorplan check
-     - open: sign-off IR of route1 reads 3.47% on VDD and 3.34% on VSS against 2.4%
+     - open until a routed run: route1 read 3.47% and 3.34%, and the widened grid reads 1.37% and 1.38% on a copy of route1 (run record 004)

@@ -648,8 +648,11 @@ Signals use M1 to M7. M8 and M9 carry power only.
      - straps, M5 crossing the macros' M4 supply pins
    * - M7
      - sparse straps
-   * - M8, M9
-     - mesh under the bump rows (M8) and bump columns (M9)
+   * - M8
+     - 2 um straps at 6 um pitch, alternating VDD and VSS
+   * - M9
+     - 4 um straps every 5 um, alternating VDD and VSS, centred on the
+       bump columns
 
 The block sits under one bump array at 50 um pitch, with VDD and VSS
 alternating on its sites as a checkerboard. The sites are at
@@ -660,9 +663,11 @@ rail. Each rail thus has its bumps 100 um apart along a row or column and
 71 um apart diagonally. Note that the 50 um pitch is that of the array, not
 of each rail.
 
-Under each bump column a VDD and a VSS strap run side by side on M9, and each
-pad lands on the strap of its rail whatever its row. The feed points for
-the IR analysis are the strap segments under each pad. Chip integration must
+Each rail has only nine bumps, so the drop is set by how far current spreads
+through the top metal, not by the SRAM channels. M8 and M9 carry nothing but
+power and are therefore made almost solid. Each 16 um pad covers a whole
+4 um M9 strap of its own rail, and the feed points for the IR analysis are
+four 4 x 4 um points on that strap under the pad. Chip integration must
 either place the block so that its array falls on these sites or repeat the
 IR analysis with the real ones.
 

@@ -62,3 +62,13 @@ decided something are linked in the last column.
      - 1
      - 76,153 / 56.0% util.
      - 003 First routed pass
+   * - ir1
+     - c93f59f
+     - route1's routing with the widened M8 and M9 grid
+     -
+     -
+     -
+     -
+     -
+     - IR 1.37% VDD, 1.38% VSS
+     - 004 Power grid for the checkerboard bumps

@@ -35,7 +35,7 @@ view only.
 | about 50,000 placed cells, 11 SRAM macros | 76,153 placed standard cells (taps, end caps and fill not counted), 11 macros | route1 | size corrected, see record 001 |
 | outline 2:1 at 54% utilization | 315.36 x 157.68 um, 56.0% after routing | route1 | yes (2:1), 2 points over after repair |
 | signals M1 to M7, M8 and M9 power | no signal wire above M7 | sign-off layout, route1 | yes |
-| static IR drop 2.4% per rail at full load (3% at 1.25x) | VDD 3.47%, VSS 3.34% | sign-off ir, route1 | no |
+| static IR drop 2.4% per rail at full load (3% at 1.25x) | VDD 1.37%, VSS 1.38% with the current grid on route1's routing (route1 as built: 3.47% and 3.34%) | sign-off ir, record 004 | yes on the patched copy; whole run pending |
 | idle standard-cell power at most 15% of full load | not measured yet | | open |
 | partial load at most 40% of full load | not measured yet | | open |
 | at least 92% of flops behind clock gates | 92.8% (14,495 of 15,628) | own check on route1's netlist | yes |
@@ -52,8 +52,9 @@ placed design of the current commit is proved equal to the RTL, and the first
 routed pass met setup and hold in every mode. Open, and listed in
 `signoff/pending` or above:
 
-* IR drop (3.47% against 2.4%): the power grid is being reworked for the single
-  checkerboard bump array.
+* IR drop: the grid was widened for the single checkerboard bump array and
+  reads 1.37% and 1.38% on a patched copy of route1 (record 004), but has not
+  been through a routed run of its own.
 * One router marker of route1 at the offset store's pin next to T0; the store
   now stands two rows higher, which routed clean in a trial but has not been
   through a whole run.
