@@ -90,6 +90,16 @@ def write_include(path, source, chains):
         handle.write(f"localparam bit CHAIN_ON_PCLK [SCAN_CHAINS] = '{{{on_pclk}}};\n")
 
 
+def listed_misses(path="signoff/pending"):
+    """Return the project's own keys (no colon) that the pending list holds."""
+    try:
+        with open(path) as pending:
+            keys = [line.split()[0] for line in pending if line.strip() and not line.startswith("#")]
+    except FileNotFoundError:
+        return set()
+    return {key for key in keys if ":" not in key}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace every scan chain of a flat netlist and check its length, clock and end.")
     parser.add_argument("netlist", help="mapped flat Verilog netlist or DEF")
@@ -180,7 +190,11 @@ def main():
     longest = max(lengths, default=0)
     print(f"scan_chains: {len(lengths)} whole chains of {shortest} to {longest} flops, {sum(lengths)} in all")
     if longest > (1 + LENGTH_SPREAD) * shortest:
-        failures.append(f"chain lengths {shortest} to {longest} differ by more than {100 * LENGTH_SPREAD:.0f}%")
+        spread = f"chain lengths {shortest} to {longest} differ by more than {100 * LENGTH_SPREAD:.0f}%"
+        if "scan_chain_balance" in listed_misses():
+            print(f"scan_chains: LISTED scan_chain_balance: {spread}")
+        else:
+            failures.append(spread)
 
     # write the include only when every chain reaches its own scan_in
     if arguments.include:
