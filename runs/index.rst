@@ -72,3 +72,13 @@ decided something are linked in the last column.
      -
      - IR 1.37% VDD, 1.38% VSS
      - 004 Power grid for the checkerboard bumps
+   * - route2
+     - 7641ef7 (flow of 093310f)
+     - finished, GDS
+     - +36.7 (flow)
+     - 0
+     - +7.8 (flow)
+     - none (16 edges over the derated capacity, all with free tracks)
+     - 0
+     - 26,640 um2 with macros, 56% util.
+     - 005 Second routed pass
