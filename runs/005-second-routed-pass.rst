@@ -54,5 +54,38 @@ route1, but in this placement the earliest SRAM clock came out 9 ps earlier
 461.6 ps). The miss is listed as sram_clock_lead. Taking the taps of S0 to S2
 one level lower is the fix to try next.
 
-Not run on route2: the sign-off IR, power, DRC and LVS checks and a whole
-sign-off run.
+The sign-off command then ran its timing and routing groups on route2
+(``signoff run signoff/owr.toml --only timing,routing``)::
+
+  PASS  slack        63 of 63 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  clocks       33 of 33 items passed
+  PASS  constrained  26 of 26 items passed
+  OPEN  sdc          28 of 34 items passed
+  figures: setup_slack_ns=0.037665 hold_slack_ns=0.006858
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - route1
+     - route2
+   * - setup slack, worst mode and corner
+     - +28.6 ps
+     - +37.7 ps
+   * - hold slack, worst
+     - +7.8 ps
+     - +6.9 ps
+   * - clock skew within clk
+     - 38.8 ps
+     - 25.5 ps
+   * - port skew
+     - 14.1 ps
+     - 10.5 ps
+   * - router violations
+     - 1
+     - 0
+
+The six sdc items are the listed port-delay items. Not run on route2: the
+sign-off IR, power, DRC, LVS, gate simulation and equivalence checks, and a
+whole sign-off run.

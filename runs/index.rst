@@ -75,9 +75,9 @@ decided something are linked in the last column.
    * - route2
      - 7641ef7 (flow of 093310f)
      - finished, GDS
-     - +36.7 (flow)
+     - +37.7 (sign-off)
      - 0
-     - +7.8 (flow)
+     - +6.9 (sign-off)
      - none (16 edges over the derated capacity, all with free tracks)
      - 0
      - 26,640 um2 with macros, 56% util.

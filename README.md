@@ -28,15 +28,15 @@ per 256x32 macro, because the kit's macros have a typical view only.
 
 | Target (from the requirements) | Measured | Source | Met |
 |---|---|---|---|
-| clk 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | +28.6 ps worst slack in func, shift and bist | sign-off timing, route1 | yes |
-| hold at FF with 8 ps uncertainty | +7.8 ps worst slack | sign-off timing, route1 | yes |
-| skew within clk at most 80 ps | route1: 38.8 ps (sign-off), 37.5 ps SS and 25.0 ps FF (own script); route2: 45.7 ps at SS (own script) | route1, route2 | yes |
-| port budgets: stream 400 ps, AXI 550 ps, APB 4.5 ns, TAP 45% | met in every mode; scan and stream ports carry delays in modes where the locked limits give none | sign-off timing, route1 | listed |
+| clk 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | +37.7 ps worst slack in func, shift and bist (route1: +28.6 ps) | sign-off timing, route2 | yes |
+| hold at FF with 8 ps uncertainty | +6.9 ps worst slack (route1: +7.8 ps) | sign-off timing, route2 | yes |
+| skew within clk at most 80 ps | route2: 25.5 ps (sign-off), 45.7 ps at SS over registers and SRAM clock pins (own script) | sign-off timing and skew script, route2 | yes |
+| port budgets: stream 400 ps, AXI 550 ps, APB 4.5 ns, TAP 45% | met in every mode, port skew 10.5 ps; scan, stream and AXI ports carry delays in modes where the locked limits give none | sign-off timing, route2 | yes, sdc items listed |
 | 8K60 throughput, 2.99 Gsamples/s | 3.914 Gsamples/s saturated, LANES = 4 | bench workload run | yes |
 | first stripe-buffer write within 6 cycles of a beat at an idle block | 5 edges in every wake | latency bench | yes |
 | about 50,000 placed cells, 11 SRAM macros | 76,153 placed standard cells (taps, end caps and fill not counted), 11 macros | route1 | size corrected, see record 001 |
 | outline 2:1 at 54% utilization | 315.36 x 157.68 um, 56.0% after routing | route1 | yes (2:1), 2 points over after repair |
-| signals M1 to M7, M8 and M9 power | no signal wire above M7; route2 routes with no marker | sign-off layout (route1), router (route2) | yes |
+| signals M1 to M7, M8 and M9 power | no signal wire above M7, no router violation | sign-off routing, route2 | yes |
 | static IR drop 2.4% per rail at full load (3% at 1.25x) | VDD 1.37%, VSS 1.38% with the current grid on route1's routing (route1 as built: 3.47% and 3.34%) | sign-off ir, record 004 | yes on the patched copy; whole run pending |
 | idle standard-cell power at most 15% of full load | not measured yet | | open |
 | partial load at most 40% of full load | not measured yet | | open |
@@ -67,7 +67,8 @@ routed pass met setup and hold in every mode. Open, and listed in
   on the final netlist have not been run yet.
 * A whole `signoff run` at one commit has not been made yet. route1 predates
   the stager fix of commit 7641ef7, and route2 has had only the router's own
-  checks, the skew script and the scan and four-state benches.
+  checks, the sign-off timing and routing groups, the skew script and the
+  scan and four-state benches.
 
 ## Using the repository
 
