@@ -34,3 +34,13 @@ latency:
 	@mkdir -p $(LATENCY_DIR)
 	@$(call simulate,owr_latency_tb,$(cell_options) $(LATENCY_SOURCES),$(LATENCY_DIR)/latency.log)
 	python3 scripts/check_latency.py $(LATENCY_DIR)/latency.log
+
+# Run the bench's test $(1) on the netlist $(2) with the second top $(3) beside it, log in $(4)
+# A run passes only when the simulator exits 0 and the bench printed BENCH PASS.
+BENCH_SOURCES = rtl/owr_pkg.sv tb/owr_model.sv tb/owr_tb.sv
+simulate_bench = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
+  --top owr_tb --top $(basename $(notdir $(3))) +test=$(1) $(call netlist_options,$(DFT)) $(SRAM_MODELS) $(2) \
+  $(3) $(BENCH_SOURCES) > $(4) 2>&1; status=$$?; \
+  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(4); then \
+    tail -n 5 $(4); echo "owr_tb: $(1) failed on $(2), log in $(4)"; exit 1; \
+  fi
