@@ -163,21 +163,39 @@ xprop-netlist: $(DFT)/cells_L.v
 
 # Targets that the sign-off command does not measure, on the final layout and its power reports
 CHECK_DEF ?= $(LAYOUT)/final.def
-POWER_DIR ?= $(BUILD)/power
-IDLE_LOG ?= $(BUILD)/power/idle.log
-IDLE_VCD ?= $(BUILD)/power/idle.vcd
+POWER_DIR := $(BUILD)/power
+SIGNOFF_POWER := $(BUILD)/signoff-power
+.PHONY: power sram-idle
 
 own-checks:
 	python3 scripts/check_gating.py $(SIM_NETLIST)
 	python3 scripts/check_vt.py $(CHECK_DEF)
-	python3 scripts/check_power_ratio.py $(POWER_DIR)/idle.rpt $(POWER_DIR)/partial.rpt $(POWER_DIR)/full.rpt
-	python3 scripts/check_sram_idle.py $(IDLE_VCD) $$(awk '/^FIGURE power_start_ns/{print $$3}' $(IDLE_LOG)) $$(awk '/^FIGURE power_end_ns/{print $$3}' $(IDLE_LOG)) --macros 11
+
+# Sign-off's power check on the idle and partial runs, each over the window its bench run prints,
+# against the whole sign-off run's full-load figure
+FULL_POWER ?= $(BUILD)/signoff/owr/report.json
+power: $(LAYOUT)/final.def
+	@for run in idle partial; do \
+	  signoff run -j $(THREADS) signoff/owr.toml --only power -D power_run=$$run --out $(SIGNOFF_POWER)/$$run \
+	    > $(SIGNOFF_POWER)-$$run.log 2>&1; grep -E "power|figures" $(SIGNOFF_POWER)-$$run.log; \
+	done
+	python3 scripts/check_power_ratio.py $(SIGNOFF_POWER)/idle/report.json $(SIGNOFF_POWER)/partial/report.json $(FULL_POWER)
+
+# The idle run on the netlist with every SRAM's ports dumped, and no enable or clock moving in its window
+sram-idle: $(DFT)/cells_L.v
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/sram_dump.py $(SIM_NETLIST) $(POWER_DIR)/idle.vcd --macros 11 > $(POWER_DIR)/owr_sram_dump.sv
+	@echo "sram-idle: idle run on $(SIM_NETLIST)"
+	@$(call simulate_bench,idle,$(SIM_NETLIST),$(POWER_DIR)/owr_sram_dump.sv,$(POWER_DIR)/idle.log)
+	python3 scripts/check_sram_idle.py $(POWER_DIR)/idle.vcd \
+	  $$(awk '/^FIGURE power_start_ns/{print $$3}' $(POWER_DIR)/idle.log) \
+	  $$(awk '/^FIGURE power_end_ns/{print $$3}' $(POWER_DIR)/idle.log) --macros 11
 
 # Show that each own check fails on its bad input
 check-cases:
 	! python3 scripts/check_gating.py tests/cases/gating_ungated.v
 	! python3 scripts/check_vt.py tests/cases/vt_slvt_heavy.def
-	! python3 scripts/check_power_ratio.py tests/cases/power_idle_high/idle.rpt tests/cases/power_idle_high/partial.rpt tests/cases/power_idle_high/full.rpt
+	! python3 scripts/check_power_ratio.py $(foreach run,idle partial full,tests/cases/power_idle_high/$(run).json)
 	! python3 scripts/check_sram_idle.py tests/cases/sram_idle_access.vcd 100 300
 	! python3 scripts/check_latency.py tests/cases/latency_slow.log
 	! python3 scripts/scan_chains.py tests/cases/scan_chain_cut.v
@@ -192,14 +210,15 @@ $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
 
 # The whole layout, the sign-off command on it, and the project's own checks of the final netlist
 .PHONY: signoff
-# An own check that fails is reported and the sign-off run still goes ahead, so that every result is seen.
-OWN_CHECKS := skew scan scan-shift xprop-netlist own-checks
+# The sign-off run goes first, since the power check takes its full-load figure from it. An own check that fails
+# is reported and the rest still run, so that every result is seen.
+OWN_CHECKS := skew scan scan-shift xprop-netlist own-checks sram-idle power
 signoff: $(LAYOUT)/final.gds views $(LAYOUT)/final.png
+	-signoff run -j 4 signoff/owr.toml --out $(BUILD)/signoff/owr
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	echo "own checks failed:$${failed:- none}"
-	signoff run -j 4 signoff/owr.toml --out $(BUILD)/signoff/owr
+	echo "own checks failed:$${failed:- none}"; test -z "$$failed"
 
 # Everything that CI runs, with a count at the end
 CI_STEPS := bench place equivalence early check pictures check-cases xprop-rtl latency

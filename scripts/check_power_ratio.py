@@ -1,64 +1,76 @@
 #!/usr/bin/env python3
-# Idle and partial power against full load
+# Idle and partial standard-cell power against full load
+#
+# Reads the report.json of three sign-off power runs on one routed layout: the
+# workload run (full load), the partial run and the idle run, each over the
+# window that its bench run prints. Standard-cell power is the total less the
+# macro and pad power, since the SRAMs' power is a fixed estimate a macro.
 
 import argparse
+import json
 import re
 import sys
 
 LIMITS = {"idle": 0.15, "partial": 0.40}
-STANDARD_GROUPS = ("Sequential", "Combinational", "Clock")
-OTHER_GROUPS = ("Macro", "Pad")
-ROW = re.compile(r"^(\w+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+%$")
+RUNS = {"idle": "test=idle", "partial": "test=partial", "full": "test=workload"}
+FIGURES = ("power_mw", "macro_power_mw", "pad_power_mw")
 
 
-def standard_cell_power(path):
-    rows = {}
+def read_power(path, run):
     with open(path) as handle:
-        for line in handle:
-            match = ROW.match(line.strip())
-            if match:
-                if match.group(1) in rows:
-                    raise ValueError(f"{path}: two {match.group(1)} rows, one report a file")
-                rows[match.group(1)] = float(match.group(5))
+        report = json.load(handle)
+    checks = report.get("checks")
+    if not isinstance(checks, dict) or "power" not in checks:
+        raise ValueError(f"{path}: no power check in the report")
+    power = checks["power"]
+    if power.get("status") != "pass":
+        raise ValueError(f"{path}: the power check says {power.get('status')}, not pass")
 
-    # insist on the whole group table
-    unknown = set(rows) - set(STANDARD_GROUPS) - set(OTHER_GROUPS) - {"Total"}
-    if unknown:
-        raise ValueError(f"{path}: unknown power group {', '.join(sorted(unknown))}")
-    missing = [name for name in STANDARD_GROUPS + OTHER_GROUPS + ("Total",) if name not in rows]
-    if missing:
-        raise ValueError(f"{path}: no {', '.join(missing)} row")
-    groups = sum(rows[name] for name in STANDARD_GROUPS + OTHER_GROUPS)
-    if abs(groups - rows["Total"]) > 0.01 * rows["Total"]:
-        raise ValueError(f"{path}: groups add up to {groups:.3e} W, Total is {rows['Total']:.3e} W")
+    # the run that gave the activity must be the one asked for
+    totals = [item.get("text", "") for item in power.get("items", []) if item.get("name") == "total"]
+    if len(totals) != 1:
+        raise ValueError(f"{path}: expected one total item in the power check, found {len(totals)}")
+    match = re.search(r" on the run ([^,\s]+)", totals[0])
+    if not match:
+        raise ValueError(f"{path}: cannot read the run from '{totals[0]}'")
+    if match.group(1) != run:
+        raise ValueError(f"{path}: power comes from {match.group(1)}, not {run}")
 
-    # Take the macros out by their group row. A Macro row of zero means that
-    # the fakeram Liberty was read without its memory group, so its power sits
-    # in the standard-cell rows and the ratio would be wrong.
-    if rows["Macro"] <= 0.0:
-        raise ValueError(f"{path}: Macro row is zero, SRAM power is not separated")
-    return sum(rows[name] for name in STANDARD_GROUPS), rows["Macro"]
+    figures = power.get("figures", {})
+    values = {}
+    for name in FIGURES:
+        if name not in figures or not isinstance(figures[name].get("value"), (int, float)):
+            raise ValueError(f"{path}: no figure {name}")
+        values[name] = float(figures[name]["value"])
+    standard = values["power_mw"] - values["macro_power_mw"] - values["pad_power_mw"]
+    if standard <= 0.0:
+        raise ValueError(f"{path}: standard-cell power {standard:.4g} mW is not positive")
+
+    # the layout that was measured
+    layouts = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")]
+    if len(layouts) != 1:
+        raise ValueError(f"{path}: expected one DEF among the inputs, found {len(layouts)}")
+    return standard, values["macro_power_mw"], layouts[0], totals[0]
 
 
 def main():
     parser = argparse.ArgumentParser(description="Standard-cell power of idle and partial load against full load.")
-    parser.add_argument("idle", help="report_power text of the idle workload")
-    parser.add_argument("partial", help="report_power text of the partial workload")
-    parser.add_argument("full", help="report_power text of the full workload")
+    for workload in RUNS:
+        parser.add_argument(workload, help=f"report.json of the sign-off power run on the {workload} workload")
     arguments = parser.parse_args()
 
-    # read the three reports
     power = {}
-    for workload in ("idle", "partial", "full"):
+    layouts = set()
+    for workload, run in RUNS.items():
         path = getattr(arguments, workload)
-        print(f"check_power_ratio: reading {workload} from {path}")
-        standard, macro = standard_cell_power(path)
+        standard, macro, layout, total = read_power(path, run)
         power[workload] = standard
-        print(f"  standard cells {1e3 * standard:.4g} mW, macros {1e3 * macro:.4g} mW (left out)")
-    if power["full"] <= 0.0:
-        raise ValueError("full-load standard-cell power is zero")
+        layouts.add(layout)
+        print(f"check_power_ratio: {workload}: {total}")
+        print(f"  standard cells {standard:.4g} mW, macros {macro:.4g} mW (an estimate, left out)")
+    if len(layouts) != 1:
+        raise ValueError("the three runs measured different layouts")
 
-    # compare against full load
     failures = []
     for workload, limit in LIMITS.items():
         ratio = power[workload] / power["full"]
@@ -76,6 +88,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (OSError, ValueError) as error:
+    except (OSError, ValueError, json.JSONDecodeError) as error:
         print(f"check_power_ratio: FAIL {error}")
         sys.exit(1)

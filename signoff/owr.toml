@@ -6,6 +6,8 @@ design = "design.json"
 # The routed layout by default; -D layout=build/layout/5_place judges the placed one where no routing is needed
 [vars]
 layout = "build/layout/final"
+# The bench run whose activity gives power: workload (full load), partial or idle, each over the window it prints
+power_run = "workload"
 
 [files]
 synth = "build/synth/owr.v"
@@ -90,6 +92,9 @@ reason = "command kind and clear mask held with the request until it is acknowle
 # Supply at the bumps: one 50 um array with VDD and VSS alternating on its sites, fed along the whole 4 um M9 strap
 # of each bump's net under its 16 um pad. The sites are those of a die up to 325 x 175 um.
 [power]
+workload = "$power_run"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
 sources.VDD = [
   ["M9", 22.5, 19.0], ["M9", 22.5, 23.0], ["M9", 22.5, 27.0], ["M9", 22.5, 31.0],
   ["M9", 22.5, 119.0], ["M9", 22.5, 123.0], ["M9", 22.5, 127.0], ["M9", 22.5, 131.0],
