@@ -89,6 +89,22 @@ scheme = "qualified"
 from = ["u_regs.clear_mask", "u_regs.cmd_kind"]
 reason = "command kind and clear mask held with the request until it is acknowledged"
 
+# Fixed fields of the AXI write address, as the interface document's AXI table gives them
+[[allow]]
+what = "constant_output"
+names = ["axi_awid", "axi_awsize", "axi_awburst", "axi_awcache", "axi_awprot"]
+reason = "every burst has ID 0, 16-byte beats, INCR, cache 4'b0011 and protection 3'b000 (Interface, AXI manager port)"
+
+# Input bits that the interface defines as ignored
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]",
+         "lf_data[10]", "lf_data[11]", "lf_data[12]", "lf_data[13]", "lf_data[14]", "lf_data[15]",
+         "lf_data[26]", "lf_data[27]", "lf_data[28]", "lf_data[29]", "lf_data[30]", "lf_data[31]",
+         "lf_data[42]", "lf_data[43]", "lf_data[44]", "lf_data[45]", "lf_data[46]", "lf_data[47]",
+         "lf_data[58]", "lf_data[59]", "lf_data[60]", "lf_data[61]", "lf_data[62]", "lf_data[63]"]
+reason = "registers are 32-bit words, so the byte address bits [1:0] are ignored; a beat's samples hold 10-bit values in the low bits of each 16, and bits [15:10] of each are ignored (Interface, APB port and Beats)"
+
 # Supply at the bumps: one 50 um array with VDD and VSS alternating on its sites, fed along the whole 4 um M9 strap
 # of each bump's net under its 16 um pad. The sites are those of a die up to 325 x 175 um.
 [power]
