@@ -166,3 +166,108 @@ proc balance_free_group {block port} {
     estimate_parasitics -placement
   }
 }
+
+# Return the clock pins of the clk registers that feed an SRAM's inputs
+proc sram_feeders {sram register_pins} {
+  set inputs {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL" && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend inputs [sta::db_to_sta_pin $iterm]
+    }
+  }
+  set feeders {}
+  foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+    if {[dict exists $register_pins [get_full_name $pin]]} {
+      lappend feeders $pin
+    }
+  }
+  return $feeders
+}
+
+# Return how far an SRAM's clock pin comes ahead of the mean of its feeding registers, in ps
+proc sram_lead {sram feeders} {
+  set sum 0.0
+  foreach pin $feeders {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$sum / [llength $feeders]}]
+  return [expr {$mean - [pin_arrival [$sram findITerm clk]]}]
+}
+
+# Choose for each SRAM clock buffer its tap, one or two levels above its nearest leaf, and its size,
+# so that its lead over the SRAM's registers comes nearest to the target.
+# A level of the tree moves the lead by 25 to 60 ps, and the buffer's size moves it in smaller steps.
+proc tune_sram_taps {block taps target} {
+  set db [ord::get_db]
+  set register_pins [dict create]
+  foreach iterm [clock_registers [[$block findBTerm clk] getNet] 1] {
+    dict set register_pins [get_full_name [sta::db_to_sta_pin $iterm]] 1
+  }
+  set feeders [dict create]
+  dict for {name candidates} $taps {
+    set found [sram_feeders [$block findInst $name] $register_pins]
+    if {![llength $found]} {
+      error "cts: no clk register feeds $name"
+    }
+    dict set feeders $name $found
+  }
+
+  # Time every SRAM at each choice, all moved together, since the taps hardly load each other
+  set choices {}
+  foreach size {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
+    lappend choices [list 2 ${size}_ASAP7_75t_L]
+  }
+  foreach size {BUFx12f BUFx6f} {
+    lappend choices [list 1 ${size}_ASAP7_75t_L]
+  }
+  set leads [dict create]
+  foreach choice $choices {
+    lassign $choice level master
+    dict for {name candidates} $taps {
+      set buffer [$block findInst [dict get $candidates buffer]]
+      $buffer swapMaster [$db findMaster $master]
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [lindex [dict get $candidates sources] $level]
+    }
+    estimate_parasitics -placement
+    dict for {name candidates} $taps {
+      dict set leads $name $choice [sram_lead [$block findInst $name] [dict get $feeders $name]]
+    }
+  }
+
+  # Keep the choice nearest the target for each, and report it
+  dict for {name candidates} $taps {
+    set best [lindex $choices 0]
+    foreach choice $choices {
+      if {abs([dict get $leads $name $choice] - $target) < abs([dict get $leads $name $best] - $target)} {
+        set best $choice
+      }
+    }
+    lassign $best level master
+    set buffer [$block findInst [dict get $candidates buffer]]
+    $buffer swapMaster [$db findMaster $master]
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex [dict get $candidates sources] $level]
+    puts [format "cts: %-40s lead %5.1f ps with %s %d levels above its leaf" $name \
+      [dict get $leads $name $best] $master $level]
+    puts "  choices: [join [lmap choice $choices {
+      format "%s/%d %.1f" [string map {_ASAP7_75t_L ""} [lindex $choice 1]] [lindex $choice 0] [dict get $leads $name $choice]
+    }] {, }]"
+  }
+  estimate_parasitics -placement
+}
+
+# Print each SRAM's clock lead over its feeding registers
+proc report_sram_leads {block} {
+  set register_pins [dict create]
+  foreach iterm [clock_registers [[$block findBTerm clk] getNet] 1] {
+    dict set register_pins [get_full_name [sta::db_to_sta_pin $iterm]] 1
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      puts [format "cts: %-40s lead %5.1f ps" [$inst getName] [sram_lead $inst [sram_feeders $inst $register_pins]]]
+    }
+  }
+}

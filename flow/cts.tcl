@@ -148,29 +148,31 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7
   -no_inverters -no_gate_clones
 set_propagated_clock [all_clocks]
 
-# Give each SRAM a buffer of its own, fed from two levels above the nearest register leaf
+# Give each SRAM a buffer of its own, tapped one or two levels above its nearest register leaf
 # The SRAM clock pin is 25 fF at the macro's top corner, so on a shared leaf it comes well after its registers.
-# Two levels up, behind its own buffer, it lands a little ahead of them, within the 30 ps that the SRAM inputs allow.
+# Behind its own buffer, one or two levels up, it lands a little ahead of them; tap and size are chosen by timing below.
+set sram_taps [dict create]
 foreach {pin gated_net} $sram_clock_pins {
   set sram [$pin getInst]
   set box [$pin getBBox]
   set leaf [nearest_leaf $block [$block findNet $gated_net] [$box xMin] [$box yMin]]
-  set source [leaf_source [leaf_source $leaf]]
+  set sources [list $leaf [leaf_source $leaf] [leaf_source [leaf_source $leaf]]]
   set name [string map {. _ \\ "" [ "" ] ""} [$sram getName]]
   set net [odb::dbNet_create $block ${name}_clock]
   set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] ${name}_clock_buffer]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
+  [$buffer findITerm A] connect [lindex $sources 2]
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation [$box xMin] [[$sram getBBox] yMax]
   $buffer setPlacementStatus PLACED
-  puts "cts: [$sram getName] clocked from [$source getName]"
+  dict set sram_taps [$sram getName] [dict create buffer [$buffer getName] sources $sources]
 }
 
-# Legalize the tree and time it with propagated clocks
+# Legalize the tree, time it with propagated clocks, and set each SRAM's tap and buffer for a lead of about 18 ps
 detailed_placement
 estimate_parasitics -placement
+tune_sram_taps $block $sram_taps 18.0
 report_clock_groups "after the tree"
 
 # Move the ungated wake group to the gated registers' mean latency
@@ -194,6 +196,7 @@ check_placement -verbose
 # Report both corners
 estimate_parasitics -placement
 report_clock_groups "after repair"
+report_sram_leads $block
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
