@@ -176,7 +176,7 @@ own-checks:
 FULL_POWER ?= $(BUILD)/signoff/owr/report.json
 power: $(LAYOUT)/final.def
 	@for run in idle partial; do \
-	  signoff run -j $(THREADS) signoff/owr.toml --only power -D power_run=$$run --out $(SIGNOFF_POWER)/$$run \
+	  signoff run -j $(THREADS) signoff/owr.toml --only power -D power_run=test=$$run --out $(SIGNOFF_POWER)/$$run \
 	    > $(SIGNOFF_POWER)-$$run.log 2>&1; grep -E "power|figures" $(SIGNOFF_POWER)-$$run.log; \
 	done
 	python3 scripts/check_power_ratio.py $(SIGNOFF_POWER)/idle/report.json $(SIGNOFF_POWER)/partial/report.json $(FULL_POWER)

@@ -6,8 +6,8 @@ design = "design.json"
 # The routed layout by default; -D layout=build/layout/5_place judges the placed one where no routing is needed
 [vars]
 layout = "build/layout/final"
-# The bench run whose activity gives power: workload (full load), partial or idle, each over the window it prints
-power_run = "workload"
+# The bench run whose activity gives power: test=workload (full load), test=partial or test=idle, each over the window it prints
+power_run = "test=workload"
 
 [files]
 synth = "build/synth/owr.v"
