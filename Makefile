@@ -213,8 +213,10 @@ $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
 # The sign-off run goes first, since the power check takes its full-load figure from it. An own check that fails
 # is reported and the rest still run, so that every result is seen.
 OWN_CHECKS := skew scan scan-shift xprop-netlist own-checks sram-idle power
+# Twelve jobs took the whole run on route3 through in 84 minutes, where four took 163.
+SIGNOFF_JOBS ?= 12
 signoff: $(LAYOUT)/final.gds views $(LAYOUT)/final.png
-	-signoff run -j 4 signoff/owr.toml --out $(BUILD)/signoff/owr
+	-signoff run -j $(SIGNOFF_JOBS) signoff/owr.toml --out $(BUILD)/signoff/owr
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
