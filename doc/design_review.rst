@@ -74,7 +74,9 @@ First review
      - ``+test=bist`` started with the gate closed, and the same run on the
        final netlist. Assertion that the enable never falls during BIST, and
        an injected macro fault that sets one fail bit.
-     - passes on the RTL: ``bist`` run, stuck bit in T3 sets its fail bit alone. Final netlist not run
+     - passes: ``bist`` run, stuck bit in T3 sets its fail bit alone, on the RTL and, in the sign-off gate
+       simulation of route3, on the synthesized and routed netlists (four starts each). The assertion on the
+       enable is not written
    * - DR5
      - The wake group was clocked from the root, 180 to 300 ps ahead of the
        gated registers at SS. Paths from status flops to the wake controller
@@ -86,7 +88,8 @@ First review
        period less that latency.
      - Sign-off timing (clocks, port skew) at SS and FF, and the skew script
        after the clock tree.
-     - passes: skew 38.8 ps, port skew 14.1 ps in sign-off timing of run route1
+     - passes: skew 25.9 ps, port skew 10.7 ps in sign-off timing of run route3; 38.1 ps at SS over
+       registers and SRAM clock pins by the skew script
    * - DR6
      - VSS bumps offset by 25 um from a VDD array gave 18 VDD and 10 VSS
        bumps on 290 x 145 um, with no VSS along the south edge over the
@@ -109,7 +112,8 @@ First review
      - Power of the routed netlist at SS for ``+test=workload`` and
        ``+test=partial``, ratio at most 0.40. Open-cycle counters of each
        branch gate in ``+test=partial``.
-     - open: power of idle and partial load not measured yet
+     - passes: partial load at 38.7% of full-load standard-cell power at SS on route3 (run record 006).
+       The open-cycle counters are not in the bench
    * - DR8
      - With Cb rows 0 to 15 and Cr rows 16 to 31 in one bank, a chroma
        overlap row sends Cb current and Cr above to T2 and the other two
@@ -156,7 +160,8 @@ First review
        (about 2,000 cells).
      - Skew script over registers and macro clock pins, hold slack at FF in
        sign-off timing.
-     - passes: SRAM clocks 3 to 15 ps early, hold +7.8 ps at FF in route1
+     - passes: SRAM clocks 14.3 to 21.7 ps early at SS on route3 (run record 006), hold +6.9 ps at FF in
+       sign-off timing
    * - DR13
      - The kit's SRAM model ORs writes into the array and drives X when
        ``ce_in`` is low. A design that reuses held read data, or a BIST that
@@ -264,4 +269,4 @@ The fixed plan was reviewed again and six more cases were found.
        each on the first outline. The M9 straps and the IR feed points are
        laid out for it.
      - Sign-off IR at the bump pads, CI floorplan check
-     - open until a routed run: route1 read 3.47% and 3.34%, and the widened grid reads 1.37% and 1.38% on a copy of route1 (run record 004)
+     - passes: sign-off IR on route3, VDD 1.55% (9.8 mV), VSS 1.57% (9.9 mV) (run record 006); route1 had read 3.47% and 3.34%

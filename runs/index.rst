@@ -82,3 +82,13 @@ decided something are linked in the last column.
      - 0
      - 26,640 um2 with macros, 56% util.
      - 005 Second routed pass
+   * - route3
+     - 7641ef7 (flow of 44a91d1)
+     - finished, GDS, whole sign-off run
+     - +35.6 ps (sign-off)
+     - 0
+     - +6.9 ps (sign-off)
+     - none (18 edges over the derated capacity, all with free tracks)
+     - 0
+     - 26,635 um2 with macros, 55.8%
+     - 006 Third routed pass and the whole sign-off run
