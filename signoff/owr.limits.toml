@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size: about 50,000 placed standard cells; the ceiling is twice that
+# Estimated size: about 50,000 placed standard cells; the ceiling is twice that
 cells = 100000
 
 [limits]
@@ -39,19 +39,19 @@ modes = ["func", "bist", "shift"]
 period_ns = 40.0
 uncertainty_ns = [0.008, 0.030]
 
-# Loop-filter stream, adjacent block
+# Loop-filter stream, adjacent block; the outside delay is the same in every mode
 [[timing.port]]
 name = "lf_*"
-modes = ["func", "bist"]
+modes = ["func", "bist", "shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# AXI4 write manager, far side of the fabric
+# AXI4 write manager, far side of the fabric; the outside delay is the same in every mode
 [[timing.port]]
 name = "axi_*"
-modes = ["func", "bist"]
+modes = ["func", "bist", "shift"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 driver = "BUFx2_ASAP7_75t_R"
@@ -82,10 +82,10 @@ output_pct = [0, 45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Scan ports in shift, 40% of the shift clock
+# Scan ports, 40% of the clock of their chain in every mode
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["func", "bist", "shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_R"
@@ -113,3 +113,8 @@ macro_mw.fakeram7_256x32 = 1.5
 [[goal]]
 figure = "bench_gsamples_per_s"
 min = 2.99
+
+# Outline: 2:1 at 54% utilization, 315.36 x 157.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 49730
