@@ -72,11 +72,13 @@ First review
      - The root gate closes only when the datapath, the AXI manager and BIST
        are idle, no crossing request is pending and ``lf_ready`` is low.
      - ``+test=bist`` started with the gate closed, and the same run on the
-       final netlist. Assertion that the enable never falls during BIST, and
-       an injected macro fault that sets one fail bit.
+       final netlist. ``make bist-gate``: a monitor beside the bench asserts
+       that the root gate enable is high in every cycle in which BIST is
+       busy. An injected macro fault sets one fail bit.
      - passes: ``bist`` run, stuck bit in T3 sets its fail bit alone, on the RTL and, in the sign-off gate
-       simulation of route3, on the synthesized and routed netlists (four starts each). The assertion on the
-       enable is not written
+       simulation of route3, on the synthesized and routed netlists (four starts each). ``make bist-gate``
+       passes on the RTL with and without the stuck bit (104,865 busy cycles, enable never low) and fails on
+       the patch that takes BIST out of the close condition
    * - DR5
      - The wake group was clocked from the root, 180 to 300 ps ahead of the
        gated registers at SS. Paths from status flops to the wake controller
@@ -110,10 +112,12 @@ First review
      - Branch gates for the stager and the back end, lane pipelines gated by
        their valid bits, no SLVT flops or clock cells.
      - Power of the routed netlist at SS for ``+test=workload`` and
-       ``+test=partial``, ratio at most 0.40. Open-cycle counters of each
-       branch gate in ``+test=partial``.
+       ``+test=partial``, ratio at most 0.40. ``make gate-counters``:
+       open-cycle counters of the root and both branch gates in
+       ``+test=partial``, with the open cycles in which the unit had no work.
      - passes: partial load at 38.7% of full-load standard-cell power at SS on route3 (run record 006).
-       The open-cycle counters are not in the bench
+       ``make gate-counters`` on the RTL over the 166,450-cycle window: root open 99.9%, stager 79.3%,
+       back end 19.3%, no branch gate open for more than one cycle after its work ends
    * - DR8
      - With Cb rows 0 to 15 and Cr rows 16 to 31 in one bank, a chroma
        overlap row sends Cb current and Cr above to T2 and the other two
@@ -270,3 +274,52 @@ The fixed plan was reviewed again and six more cases were found.
        laid out for it.
      - Sign-off IR at the bump pads, CI floorplan check
      - passes: sign-off IR on route3, VDD 1.55% (9.8 mV), VSS 1.57% (9.9 mV) (run record 006); route1 had read 3.47% and 3.34%
+
+
+Closure review
+==============
+
+Three rules of the plan and its limits were found wrong at the third routed
+pass and changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 26 17 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR15
+     - Chain balance. Chains within 10% of each other and within one clock
+       domain cannot both hold with 14,442 clk and 1,104 pclk scan flops on
+       16 ports, since the 14 clk chains hold about 1,031 flops and the 2
+       pclk chains about 552.
+     - low
+     - Test time is set by the longest chain, so the longest chain may be at
+       most 10% above all scan flops divided over the 16 chains (1,067
+       flops at 15,530). Chains stay within one domain.
+     - Scan chain check of the placed and the final netlist
+     - passes on route3: longest chain 1,031 flops, mean 970.6
+   * - DR16
+     - Port budgets in some modes only. The limits gave stream and AXI
+       ports budgets in func and bist and scan ports in shift only, while
+       every port needs a delay in every mode, so six constraint items
+       failed in the early and the whole run.
+     - medium
+     - The outside delay of a port is the same in every mode, so stream,
+       AXI and scan ports have budgets in all three modes. The constraints
+       already gave them.
+     - Constraint items of the early and the whole sign-off run
+     - see the README's status
+   * - DR17
+     - Die sized from the netlist. The floorplan derived the die from cell
+       area at 54%, so any netlist change moved the outline.
+     - low
+     - The outline is frozen at 315.36 x 157.68 um (49,726 um2, at most
+       49,730) and the floorplan takes it as given. Utilization is
+       reported.
+     - Die-area goal of the sign-off run, CI floorplan check
+     - see the README's status

@@ -7,26 +7,22 @@ read_verilog $::env(NETLIST)
 link_design owr
 read_sdc $::env(SDC)
 
-# Size a 2:1 die for the target utilization once scan flops, taps and repair buffers are in
-# The height is a multiple of 2.16 um, which keeps rows and the SRAM pins' M4 tracks in step.
+# Take the frozen outline and report the utilization it gives
+# The core height is a multiple of 2.16 um, which keeps rows and the SRAM pins' M4 tracks in step.
 set db [ord::get_db]
 set dbu [$db getDbuPerMicron]
+set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+set core_height [expr {$die_height - 2 * $core_margin}]
+if {abs($core_height / 2.16 - round($core_height / 2.16)) > 1e-6} {
+  error "core height [format %.2f $core_height] um is not a multiple of 2.16 um"
+}
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[regexp {^DFFHQN(x\d_ASAP7_75t_\w+)$} [$master getName] -> size]} {
-    set master [$db findMaster SDFH$size]
-  }
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  set cell_area [expr {$cell_area + ([$master isBlock] ? $area : $area * (1.0 + $place_growth))}]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set core_size [expr {$cell_area / ($target_utilization / 100.0)}]
-set core_height [expr {(sqrt($core_margin ** 2 + 2 * $core_size) - $core_margin) / 2}]
-set core_height [expr {2.16 * round($core_height / 2.16)}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set die_width [expr {2 * $die_height}]
-set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
-puts "floorplan: [format %.0f $cell_area] um2 of cells and macros, die [format %.2f $die_width] x [format %.2f $die_height] um"
+set core_size [expr {($die_width - 2 * $core_margin) * $core_height}]
+puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, [format %.0f $cell_area] um2 of cells and macros, [format %.1f [expr {100.0 * $cell_area / $core_size}]]% of the core before scan"
 
 # Make the die, core rows and tracks
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site asap7sc7p5t

@@ -1,8 +1,9 @@
 # Layout settings
 
 # Floorplan
-set target_utilization 54
-set place_growth 0.06
+# The outline is frozen at the size of the first full pass, 2:1 at about 54% utilization.
+set die_width 315.36
+set die_height 157.68
 set core_margin 2.16
 set macro_channel 16.0
 set east_free 30.0

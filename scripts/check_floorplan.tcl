@@ -43,13 +43,16 @@ proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
 
-# Check the outline and the utilization
+# Check the frozen outline, and report the utilization
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
-if {abs($width / $height - 2.0) > 0.02} {
-  fail "die is [format %.1f $width] x [format %.1f $height] um, not 2:1"
+if {abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001 || [$die xMin] != 0 || [$die yMin] != 0} {
+  fail "die is [format %.3f $width] x [format %.3f $height] um, not the frozen $die_width x $die_height um"
+}
+if {$width * $height > 49730.0} {
+  fail "die area [format %.1f [expr {$width * $height}]] um2 is over 49,730 um2"
 }
 set area 0.0
 foreach inst [$block getInsts] {
@@ -57,10 +60,7 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
-puts "check: die [format %.1f $width] x [format %.1f $height] um, utilization [format %.1f $utilization]%"
-if {abs($utilization - $target_utilization) > 3.0} {
-  fail "utilization [format %.1f $utilization]% is more than 3 points from $target_utilization%"
-}
+puts "check: die [format %.2f $width] x [format %.2f $height] um ([format %.1f [expr {$width * $height}]] um2), utilization [format %.1f $utilization]%"
 
 # Check the macro row, its order, orientation and channels
 set banks {}
@@ -318,9 +318,10 @@ for {set port 0} {$port < $clk_chains + $pclk_chains} {incr port} {
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-puts "check: [llength $lengths] chains of $shortest to $longest flops"
-if {$longest > 1.1 * $shortest} {
-  fail "chain lengths $shortest to $longest differ by more than 10%" scan_chain_balance
+set mean [expr {double($chained) / [llength $lengths]}]
+puts "check: [llength $lengths] chains of $shortest to $longest flops, [format %.1f $mean] on average"
+if {$longest > 1.1 * $mean} {
+  fail "the longest chain of $longest flops is more than 10% above the mean of [format %.1f $mean]" scan_chain_balance
 }
 
 # Check that every clk and pclk flop but the excluded ones is on a chain

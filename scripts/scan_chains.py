@@ -184,13 +184,16 @@ def main():
     for source, number in sorted(plain.items()):
         print(f"scan_chains: {number} flops on {source} are not scanned")
 
-    # compare the lengths of whole chains
+    # hold the longest chain to 10% above all scan flops spread over the chains
     lengths = [chain["length"] for chain in chains if not chain["broken"]]
     shortest = min(lengths, default=0)
     longest = max(lengths, default=0)
-    print(f"scan_chains: {len(lengths)} whole chains of {shortest} to {longest} flops, {sum(lengths)} in all")
-    if longest > (1 + LENGTH_SPREAD) * shortest:
-        spread = f"chain lengths {shortest} to {longest} differ by more than {100 * LENGTH_SPREAD:.0f}%"
+    mean = len(scan_flops) / count
+    print(f"scan_chains: {len(lengths)} whole chains of {shortest} to {longest} flops, {sum(lengths)} in all, "
+          f"{mean:.1f} a chain on average")
+    if longest > (1 + LENGTH_SPREAD) * mean:
+        spread = (f"the longest chain of {longest} flops is more than {100 * LENGTH_SPREAD:.0f}% above "
+                  f"the mean of {mean:.1f}")
         if "scan_chain_balance" in listed_misses():
             print(f"scan_chains: LISTED scan_chain_balance: {spread}")
         else:
