@@ -16,3 +16,14 @@ backend_layout = STAGE_SCRIPT=flow/$(1).tcl STAGE_CHECKS="$(2)" \
 backend_views = CORNER=$(1) STAGE_SCRIPT=flow/views.tcl STAGE_CHECKS="" \
   laypnr -threads $(THREADS) --run-record $(LAYOUT)/views_$(1).run.json --no-guess --allow $(BACKEND_ALLOW),LPN-0006 \
   -exit -no_splash -log $(LAYOUT)/views_$(1).log tools/stage.tcl > /dev/null
+
+# Reports
+# The unconstrained endpoints that pass are the 26 input bits that the interface leaves unread (STA-9764). V9 joins
+# M9 to the pad layer, which carries no wire here, and is the one cut layer without a resistance (LPN-0085).
+REPORT_ALLOW := $(BACKEND_ALLOW),STA-9764:26 unconstrained endpoint(s),LPN-0085:Pad V9
+
+# Report session: script $(1) with the log $(2).log, at $(REPORT_THREADS) threads, ending with the run checks $(3)
+# A session that names no checks is judged on all that it timed, and the unread inputs leave that not checked.
+report_session = STAGE_SCRIPT=$(1) STAGE_CHECKS="$(3)" \
+  laypnr -threads $(REPORT_THREADS) --run-record $(2).run.json --no-guess --allow "$(REPORT_ALLOW)" \
+  -exit -no_splash -log $(2).log tools/stage.tcl > /dev/null || { tail -n 20 $(2).log; exit 1; }

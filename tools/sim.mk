@@ -44,3 +44,26 @@ simulate_bench = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREAD
   if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(4); then \
     tail -n 5 $(4); echo "owr_tb: $(1) failed on $(2), log in $(4)"; exit 1; \
   fi
+
+# BIST and TAP on a netlist
+
+# Run the bench's test $(1) with the plusargs $(2) on the netlist $(3), log in $(4)
+# A run passes only when the simulator exits 0 and the bench printed BENCH PASS.
+simulate_netlist_test = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
+  --top owr_tb +test=$(1) $(2) $(call netlist_options,$(DFT)) $(SRAM_MODELS) $(3) $(BENCH_SOURCES) > $(4) 2>&1; status=$$?; \
+  grep -E "stuck at|BIST register|^BENCH" $(4); \
+  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(4); then \
+    tail -n 5 $(4); echo "owr_tb: $(1) failed on $(3), log in $(4)"; exit 1; \
+  fi
+
+# Bench monitors on the RTL
+
+# Run the bench with the plusargs $(1) on the RTL files $(2), with the monitor $(3) as a second top, log in $(4)
+# A run passes only when the simulator exits 0, the bench printed BENCH PASS and the monitor its own PASS line.
+simulate_monitor = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
+  --top owr_tb --top $(basename $(notdir $(3))) $(1) $(cell_options) $(SRAM_MODELS) $(2) \
+  tb/owr_model.sv tb/owr_tb.sv $(3) > $(4) 2>&1; status=$$?; \
+  grep -E "^(GATE|BENCH|$(basename $(notdir $(3))):)" $(4); \
+  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(4) || ! grep -q "^$(basename $(notdir $(3))): PASS" $(4); then \
+    tail -n 5 $(4); echo "$(basename $(notdir $(3))): $(1) failed, log in $(4)"; exit 1; \
+  fi
