@@ -727,7 +727,13 @@ After each reset ends, an access in the first cycle is served as any other:
 * An APB access in the first pclk cycle after ``presetn`` is released sees
   the registers at their reset values and the clk domain's state, including
   ``BUSY`` of a running frame. ``apb_pready`` is held low until the
-  synchronized status is valid.
+  synchronized status is valid, so such an access ends at the sixth pclk
+  edge after the release. The reset synchronizer lets the domain out after
+  the second edge, the status synchronizers fill over the next three, and
+  ``apb_pready`` is registered.
+* After a chip reset (both resets asserted), the first APB access after
+  ``presetn`` is released reads ``CLK_RESET`` and ``CLK_RESET_ACTIVE`` set,
+  even when ``rst_n`` was released first.
 * The first START or template commit after ``CLK_RESET_ACTIVE`` falls is
   accepted.
 * A TAP that leaves Test-Logic-Reset in its first TCK cycle behaves as IEEE

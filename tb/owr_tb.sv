@@ -608,6 +608,20 @@ module owr_tb;
 
   bit reset_seen = 0;
 
+  // power window of the run, also read by the gate monitors
+  real power_start_ns = -1.0;
+  real power_end_ns = -1.0;
+
+  function automatic void power_window_start(real start_ns);
+    power_start_ns = start_ns;
+    $display("FIGURE power_start_ns %0.1f", start_ns);
+  endfunction
+
+  function automatic void power_window_end();
+    power_end_ns = now_ns();
+    $display("FIGURE power_end_ns %0.1f", power_end_ns);
+  endfunction
+
   // Count the edges seen with each reset asserted
   int unsigned clk_reset_edges = 0;
   int unsigned pclk_reset_edges = 0;
@@ -1459,10 +1473,10 @@ module owr_tb;
     stream_pace = 2.99 / 4.0 * period_ns;
     stream_credit = 0.0;
     paced_start = now_ns();
-    $display("FIGURE power_start_ns %0.1f", paced_start);
+    power_window_start(paced_start);
     stream_frame(frame, order, 0, last);
     wait_done("paced", 4000.0);
-    $display("FIGURE power_end_ns %0.1f", now_ns());
+    power_window_end();
     note($sformatf("paced input: %0.3f Gsamples/s", real'(order.size() * 6144) / (last_accept_ns - paced_start)));
     memory.check_frame(frame, "paced");
   endtask
@@ -1484,10 +1498,10 @@ module owr_tb;
     stream_pace = 0.746 / 4.0 * period_ns;
     stream_credit = 0.0;
     window_start = now_ns();
-    $display("FIGURE power_start_ns %0.1f", window_start);
+    power_window_start(window_start);
     stream_frame(frame, order, 0, order.size() * BEATS_PER_SB - 1);
     wait_done("partial", 4000.0);
-    $display("FIGURE power_end_ns %0.1f", now_ns());
+    power_window_end();
     memory.check_frame(frame, "partial");
   endtask
 
@@ -1528,13 +1542,13 @@ module owr_tb;
 
     // measured window
     window_start = now_ns();
-    $display("FIGURE power_start_ns %0.1f", window_start);
+    power_window_start(window_start);
     for (int k = 0; k < 10000; k++) begin
       @(negedge clk);
       if (lf_ready !== 1'b0) fail("lf_ready high while idle");
       if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0) fail("AXI valid while idle");
     end
-    $display("FIGURE power_end_ns %0.1f", now_ns());
+    power_window_end();
     if (irq !== 1'b0) fail("irq high while idle");
     note($sformatf("idle for %0.0f ns with no handshake offered", now_ns() - window_start));
 
@@ -1710,6 +1724,10 @@ module owr_tb;
     b_delay_max = 0;
   endtask
 
+  // An access set up as presetn is released ends at the sixth pclk edge. The reset synchronizer lets the domain
+  // out after the second edge, the status synchronizers fill over the next three, and apb_pready is registered.
+  localparam int PCLK_RELEASE_EDGES = 6;
+
   // each reset alone, in mid-traffic, with an access in the first cycle after it
   task automatic test_resets();
     plan_t p;
@@ -1724,6 +1742,7 @@ module owr_tb;
     logic [15:0] bist;
     int unsigned bursts;
     int unsigned target;
+    int release_edges;
 
     // one BIST run first, so the TAP crossing has toggled once
     note("BIST run before the reset cases");
@@ -1755,8 +1774,16 @@ module owr_tb;
       begin
         @(negedge pclk);
         presetn = 1'b1;
+        release_edges = 0;
+        do begin
+          @(posedge pclk);
+          release_edges++;
+          @(negedge pclk);
+        end while (apb_pready !== 1'b1 && release_edges < 20);
       end
     join
+    expect_equal("pclk edges from the release of presetn to the end of an access set up with it", release_edges,
+                 PCLK_RELEASE_EDGES);
     apb_expect(REG_FRAME_SIZE, 32'h0, 32'hffffffff, "FRAME_SIZE after the pclk reset");
     apb_expect(REG_GRAIN_CTRL, 32'h0, 32'hffffffff, "GRAIN_CTRL after the pclk reset");
     apb_expect(REG_IRQ_ENABLE, 32'h0, 32'hffffffff, "IRQ_ENABLE after the pclk reset");
@@ -1970,6 +1997,27 @@ module owr_tb;
     join
     wait_done("first beat after clk reset", 1000.0);
     memory.check_frame(frame, "first beat after clk reset");
+
+    // chip reset, clk released first: the pclk side has not yet seen the clk reset at its first access
+    note("chip reset, STATUS read in the first pclk cycle after presetn is released");
+    @(negedge pclk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (4) @(negedge pclk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge pclk);
+    fork
+      read_status(status);
+      begin
+        @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+    if (!status[STATUS_CLK_RESET_ACTIVE]) fail("CLK_RESET_ACTIVE low in the first access after a chip reset");
+    if (!status[STATUS_CLK_RESET]) fail("CLK_RESET not set in the first access after a chip reset");
+    wait_clk_reset_over();
+    apb_write(REG_STATUS, 32'hff00);
   endtask
 
   // every register, reset values, PSLVERR and the template load
