@@ -74,11 +74,12 @@ First review
      - ``+test=bist`` started with the gate closed, and the same run on the
        final netlist. ``make bist-gate``: a monitor beside the bench asserts
        that the root gate enable is high in every cycle in which BIST is
-       busy. An injected macro fault sets one fail bit.
+       busy, and the back-end gate enable after every cycle of an active
+       March. An injected macro fault sets one fail bit.
      - passes: ``bist`` run, stuck bit in T3 sets its fail bit alone, on the RTL and, in the sign-off gate
        simulation of route3, on the synthesized and routed netlists (four starts each). ``make bist-gate``
-       passes on the RTL with and without the stuck bit (104,865 busy cycles, enable never low) and fails on
-       the patch that takes BIST out of the close condition
+       passes on the RTL with and without the stuck bit (104,865 busy cycles, neither enable ever low) and
+       fails on the patches that take BIST out of the root's close condition or the back-end enable
    * - DR5
      - The wake group was clocked from the root, 180 to 300 ps ahead of the
        gated registers at SS. Paths from status flops to the wake controller
