@@ -171,14 +171,19 @@ own-checks:
 	python3 scripts/check_gating.py $(SIM_NETLIST)
 	python3 scripts/check_vt.py $(CHECK_DEF)
 
-# Sign-off's power check on the idle and partial runs, each over the window its bench run prints,
-# against the whole sign-off run's full-load figure
-FULL_POWER ?= $(BUILD)/signoff/owr/report.json
-power: $(LAYOUT)/final.def
+# Sign-off's power check on the idle and partial runs side by side, each over the window its bench run prints
+.PHONY: power-runs
+power-runs: $(LAYOUT)/final.def
+	@mkdir -p $(SIGNOFF_POWER)
 	@for run in idle partial; do \
-	  signoff run -j $(THREADS) signoff/owr.toml --only power -D power_run=test=$$run --out $(SIGNOFF_POWER)/$$run \
-	    > $(SIGNOFF_POWER)-$$run.log 2>&1; grep -E "power|figures" $(SIGNOFF_POWER)-$$run.log; \
-	done
+	  signoff run -j $(THREADS) signoff/owr.toml --only power -D layout=$(LAYOUT)/final -D power_run=test=$$run \
+	    --out $(SIGNOFF_POWER)/$$run > $(SIGNOFF_POWER)-$$run.log 2>&1 & \
+	done; wait
+	@grep -hE "power|^figures" $(SIGNOFF_POWER)-idle.log $(SIGNOFF_POWER)-partial.log
+
+# Idle and partial standard-cell power against the whole sign-off run's full-load figure
+FULL_POWER ?= $(BUILD)/signoff/owr/report.json
+power: power-runs
 	python3 scripts/check_power_ratio.py $(SIGNOFF_POWER)/idle/report.json $(SIGNOFF_POWER)/partial/report.json $(FULL_POWER)
 
 # The idle run on the netlist with every SRAM's ports dumped, and no enable or clock moving in its window
@@ -199,28 +204,57 @@ check-cases:
 	! python3 scripts/check_sram_idle.py tests/cases/sram_idle_access.vcd 100 300
 	! python3 scripts/check_latency.py tests/cases/latency_slow.log
 	! python3 scripts/scan_chains.py tests/cases/scan_chain_cut.v
+	! python3 scripts/scan_chains.py tests/cases/scan_chain_long.v
+	! python3 scripts/report_tables.py --run case --out $(BUILD)/report_case.rst tests/cases/report_summary_unparsed.json
+	! python3 scripts/handoff_bist.py tests/cases/bist_wrong_fail_bit.log u_offset.u_store.u_macro
+	! python3 scripts/handoff_views.py --outline 20 10 --lef tests/cases/views_mixed_corners/owr.lef \
+	  --netlist tests/cases/views_mixed_corners/owr.v --lib slow=tests/cases/views_mixed_corners/owr_slow.lib \
+	  --lib fast=tests/cases/views_mixed_corners/owr_fast.lib
+	$(MAKE) --no-print-directory monitor-cases
 	@echo "check-cases: every own check failed on its bad input"
 
 # Clock tree, routing, finishing and hand-off views
 include flow/backend.mk
+
+# Bench monitors, hand-off reports and views
+-include tests/monitor.mk
+-include flow/reports.mk
+-include flow/power_reports.mk
+-include flow/handoff.mk
 
 $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
 	@echo "pictures: $@"
 	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/picture.tcl > $(LAYOUT)/picture_final.log 2>&1
 
 # The whole layout, the sign-off command on it, and the project's own checks of the final netlist
+# The idle and partial power runs and the own checks run beside the whole sign-off run, each with its log in
+# build/own. The power ratio is judged last, since it takes its full-load figure from the whole run. A check that
+# fails is reported and the rest still run, so that every result is seen.
 .PHONY: signoff
-# The sign-off run goes first, since the power check takes its full-load figure from it. An own check that fails
-# is reported and the rest still run, so that every result is seen.
-OWN_CHECKS := skew scan scan-shift xprop-netlist own-checks sram-idle power
+OWN_CHECKS := skew scan scan-shift xprop-netlist own-checks sram-idle gate-counters bist-gate bist-tap
+OWN_LOGS := $(BUILD)/own
 # Twelve jobs took the whole run on route3 through in 84 minutes, where four took 163.
 SIGNOFF_JOBS ?= 12
-signoff: $(LAYOUT)/final.gds views $(LAYOUT)/final.png
-	-signoff run -j $(SIGNOFF_JOBS) signoff/owr.toml --out $(BUILD)/signoff/owr
-	@failed=""; for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+signoff: $(LAYOUT)/final.gds views $(LAYOUT)/final.png $(DFT)/cells_L.v
+	@rm -rf $(OWN_LOGS) && mkdir -p $(OWN_LOGS)
+	@echo "signoff: power runs and own checks beside the whole run, logs in $(OWN_LOGS)"
+	@( $(MAKE) --no-print-directory THREADS=2 power-runs > $(OWN_LOGS)/power-runs.log 2>&1; \
+	   echo $$? > $(OWN_LOGS)/power-runs.status ) & \
+	( for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory THREADS=2 $$check > $(OWN_LOGS)/$$check.log 2>&1; \
+	    echo $$? > $(OWN_LOGS)/$$check.status; \
+	  done ) & \
+	signoff run -j $(SIGNOFF_JOBS) signoff/owr.toml -D layout=$(LAYOUT)/final --record --out $(BUILD)/signoff/owr 2>&1 | tee $(OWN_LOGS)/signoff.log; \
+	wait
+	@python3 scripts/check_power_ratio.py $(SIGNOFF_POWER)/idle/report.json $(SIGNOFF_POWER)/partial/report.json \
+	  $(FULL_POWER) > $(OWN_LOGS)/power.log 2>&1; echo $$? > $(OWN_LOGS)/power.status
+	@failed=""; for check in power-runs $(OWN_CHECKS) power; do \
+	  tail -n 3 $(OWN_LOGS)/$$check.log | sed "s|^|$$check: |"; \
+	  test "$$(cat $(OWN_LOGS)/$$check.status)" = 0 || failed="$$failed $$check"; \
 	done; \
-	echo "own checks failed:$${failed:- none}"; test -z "$$failed"
+	echo "own checks failed:$${failed:- none}"; \
+	verdict=$$(grep "^SIGNOFF " $(OWN_LOGS)/signoff.log | tail -n 1); echo "sign-off verdict: $$verdict"; \
+	test -z "$$failed" && case "$$verdict" in "SIGNOFF PASS"*) true ;; *) false ;; esac
 
 # Everything that CI runs, with a count at the end
 CI_STEPS := bench place equivalence early check pictures check-cases xprop-rtl latency

@@ -6,9 +6,55 @@ The output writer is a hard block, placed once beside each decoder core. It
 takes the loop filter's stream on its west edge and writes frames into the
 memory fabric from its east edge. APB, the test port and the scan ports come
 in on the north edge, and the south edge is covered by the SRAM row. The
-first outline is about 290 x 145 um, and the final one is given by the LEF.
-Port names, registers and their rules are in the interface specification (Adare-OWR interface), and the
-budgets behind the numbers below are derived in the Adare-OWR output writer specification.
+outline is 315.36 x 157.68 um. Port names, registers and their rules are in
+the interface specification (Adare-OWR interface), and the budgets behind the
+numbers below are derived in the Adare-OWR output writer specification.
+
+Unless a figure names another run, it comes from the routed layout route3 and
+the whole sign-off run on it at commit b07a3b8. Figures from the hand-off
+views and the BIST and TAP runs come from ``make views`` and ``make bist-tap``
+on route3 at commit 07c8f72 (called the hand-off run below).
+
+
+Pins
+====
+
+Every signal pin sits on the edge of its interface, on M4 on the west and
+east edges and on M5 on the north edge. The south edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 10 10 20
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+     - Span
+   * - West
+     - ``clk``, ``rst_n``, ``lf_*``
+     - M4
+     - 85
+     - logic band above the macro row
+   * - East
+     - ``axi_*``
+     - M4
+     - 221
+     - logic band above the macro row
+   * - North
+     - ``pclk``, ``presetn``, ``apb_*``, ``irq``, ``tck``, ``tap_*``, ``scan_*``
+     - M5
+     - 123
+     - full edge
+   * - South
+     - none
+     - 
+     - 0
+     - macro row
+
+Your wires may use M1 to M7 up to the pins, because the block routes signals
+on M1 to M7 alone. M8 and M9 carry the block's power grid. The hand-off run
+read these sides and layers back from the LEF.
 
 
 Clocks and resets
@@ -32,9 +78,15 @@ Clocks and resets
      - up to 25 MHz
      - test clock, asynchronous to both. It may stay stopped in normal use.
 
-The block synchronizes each crossing between these clocks itself. Its
-constraints bound each crossing path to one clk period and check no hold on
-them, and chip timing should take them from the block's SDC.
+The three clocks have no phase relation, and you need not balance them
+against each other. The block synchronizes each crossing between them itself.
+Its constraints bound each crossing path to one clk period and check no hold
+on them, and chip timing should take them from the block's SDC.
+
+Each clock has its own tree inside the block. The Liberty views carry the
+insertion delay from the ``clk`` pin to the registers, so chip timing that
+uses them sees the tree. At zero input slew it is 378 to 435 ps at SS, 283 to
+322 ps at TT and 226 to 258 ps at FF (hand-off run).
 
 ``rst_n`` and ``presetn`` can be asserted without a clock. Because the resets
 inside are synchronous, a reset takes effect only while its clock runs, and
@@ -44,9 +96,58 @@ high). ``rst_n`` also resets the TAP, which has no TRST.
 The TAP leaves reset only once TCK runs, and until then the block ignores any
 BIST request from it.
 
-Each reset can be applied alone. Because ``rst_n`` alone abandons a frame and
-any open burst, the fabric port that the block drives must be reset with it.
-``presetn`` alone lets a running frame finish.
+Each reset can be applied alone, and the two need no order between them. At
+power-up, assert both, run clk and pclk for at least four cycles each while
+they are asserted, and release them in any order. Start TCK before the first
+TAP access and hold TMS high for five TCK cycles if you need the TAP in
+Test-Logic-Reset without a chip reset. Because ``rst_n`` alone abandons a
+frame and any open burst, the fabric port that the block drives must be reset
+with it. ``presetn`` alone lets a running frame finish.
+
+
+Port budgets
+============
+
+The block meets the budgets below in every mode, at SS for setup and at SS and
+FF for hold. Each budget is the external delay on the port, taken from the
+mean clock arrival at the block's registers. The locked limits give the same
+budgets in func, shift and bist mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Ports
+     - Clock
+     - External delay
+     - func and bist / shift
+   * - ``lf_*``
+     - clk
+     - 400 ps
+     - 400 ps / 400 ps
+   * - ``axi_*``
+     - clk
+     - 550 ps
+     - 550 ps / 550 ps
+   * - ``scan_*`` of chains 0 to 13, ``scan_en``, ``scan_mode``
+     - clk
+     - 40% of the clk period
+     - 400 ps / 4 ns
+   * - ``scan_*`` of chains 14 and 15
+     - pclk
+     - 40% of the pclk period
+     - 4 ns / 4 ns
+   * - ``apb_*``, ``irq``
+     - pclk
+     - 4.5 ns
+     - 4.5 ns / 4.5 ns
+   * - ``tap_*``
+     - tck
+     - 45% of the TCK period
+     - 18 ns / 18 ns
+
+The minimum external delay is 0 on every port. ``rst_n`` and ``presetn`` are
+bounded to 1 ns without hold, because they pass through synchronizers.
 
 
 Stream neighbour
@@ -108,7 +209,98 @@ TCK, and ``tap_tdo_en`` is high only in Shift-IR and Shift-DR, which lets you
 join several TDOs on one line. IDCODE is 0x10A7E001. Its manufacturer field
 (bits [11:1]) is zero. The chip's boundary-scan description must therefore
 name the block by its part number. The BIST instruction and register are
-described in the interface document.
+described in the interface specification.
+
+
+Memory BIST
+===========
+
+The BIST runs March C- with three backgrounds on all 11 macros at once, which
+takes 7,680 clk cycles plus a few for start and end. It waits for a running
+frame to end, and the block takes no beat and no START while it runs. A run
+overwrites the templates, so ``TMPL_VALID`` is cleared and you must load the
+templates again before the next frame with grain.
+
+The sequence below starts a run and reads its result, with TDI and TMS
+applied before each rising edge of TCK and TDO sampled at it. Every shift
+starts with the least significant bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Step
+     - TMS, TDI
+     - Effect
+   * - 1
+     - TMS 1 for five cycles, then 0
+     - Test-Logic-Reset, then Run-Test/Idle
+   * - 2
+     - TMS 1, 1, 0, 0
+     - Select-DR, Select-IR, Capture-IR, Shift-IR
+   * - 3
+     - TDI 0, 0, 0, 1 with TMS 0, 0, 0, 1, then TMS 1, 0
+     - instruction BIST (1000) loaded at Update-IR, back to Run-Test/Idle
+   * - 4
+     - TMS 1, 0, 0
+     - Select-DR, Capture-DR, Shift-DR
+   * - 5
+     - TDI 1 and then fifteen 0s, TMS 1 with the last bit, then TMS 1, 0
+     - Update-DR with bit 0 set requests a run
+   * - 6
+     - TMS 0 for at least 200 TCK cycles at 25 MHz
+     - the run ends about 7.7 us later if no frame is running
+   * - 7
+     - as steps 4 and 5 with sixteen 0s on TDI
+     - TDO gives the BIST register, 0x0006 (done and pass) on a good block
+
+A failing macro sets its own fail bit and clears pass. Bits [8:3] are stripe
+banks S0 to S5, bits [12:9] template banks T0 to T3, and bit 13 the offset
+store. Bit 0 stays set while the run is requested or running, so read until
+it clears.
+
+``make bist-tap`` runs the bench's TAP and BIST tests on the final netlist
+with the kit's cell models and the project's macro models, and then the BIST
+test again with bit 5 of word 200 of one macro's model stuck at 1
+(``BIST_STUCK``, the offset store by default). The last run passes only when
+every BIST result of the bench reads exactly that macro's fail bit and done.
+Each bench run of the BIST test makes 11 BIST runs (at an idle block, beside a
+waiting frame and beside START at eight delays). In the hand-off run,
+``make bist-tap`` took 1.4 minutes at 2 simulator threads and gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Run
+     - BIST register
+     - Result
+   * - tap
+     - 0x0000 before any run
+     - BENCH PASS
+   * - bist
+     - 0x0006 in all 11 runs
+     - BENCH PASS, check PASS
+   * - bist, offset store stuck
+     - 0x2002 in all 11 runs (fail bit 13)
+     - BENCH PASS, check PASS
+   * - bist, T2 stuck (by hand)
+     - 0x0802 in all 11 runs (fail bit 11)
+     - BENCH PASS, check PASS
+
+The first lines of the stuck run's log and its check read::
+
+   owr_tb.dut.u_offset.u_store.u_macro: bit 5 of word 200 stuck at 1
+   [23811.3 ns] first run: BIST register 0x2002 after about 7680 ns
+   [38731.3 ns] second run: BIST register 0x2002 after about 7680 ns
+   handoff_bist: PASS, 11 runs read 0x2002
+
+The T2 row is the same simulation started by hand with
+``+sram_stuck=u_tmpl.g_bank[2].u_bank.u_macro`` and judged by the same check.
+The macro models plant the fault in a word that the bench's frames leave
+unused in T2, T3 and the offset store, so choose ``BIST_STUCK`` among these
+three. In a stripe bank the fault would also corrupt the frames that the BIST
+test sends between its runs.
 
 
 Scan
@@ -126,65 +318,178 @@ scan ports.
    * - Chains
      - Clock
      - Ports
-     - Length
+     - Length in route3
    * - 14
      - clk
      - ``scan_in[13:0]``, ``scan_out[13:0]``
-     - about 520
+     - 552 to 1,031 flops
    * - 2
      - pclk
      - ``scan_in[15:14]``, ``scan_out[15:14]``
-     - about 550
+     - 552 to 1,031 flops
 
 A chain may invert its data, because the kit's scan flop has only a QN
-output. Take each chain's inversion from the stitched netlist. The TAP and
-the reset synchronizers are not on a chain.
+output. Take each chain's inversion and length from the stitched netlist
+(``make scan-chains`` prints them). The TAP and the reset synchronizers are
+not on a chain, and ``scan_en`` is also the test enable of every clock gate.
 
 
-Power and bumps
-===============
+Power
+=====
 
 The block has one supply domain, ``VDD`` and ``VSS``, with timing signed off
-at 0.63 V. Its grid runs from M1 to M9, with M8 and M9 for power only.
-The block expects to sit under one bump array at 50 um pitch with VDD and VSS
-alternating on its sites. The IR analysis assumes the site positions given in
-the specification. If the chip's array falls elsewhere on the block, its M9
-straps must be moved to the real bump columns and the IR analysis repeated.
+at 0.63 V. It has no power switch and no retention, so its power states are
+states of activity.
 
-The block's static drop limit is 15 mV per rail at full load, measured from
-its bump pads. The drop in the package and above the pads adds to it and
-must come out of the chip's own share. The SRAM figures in the IR and power
-reports are estimates (3.5 mW for each 256x128, 1.5 mW for the 256x32,
-accessed every cycle). The power reports cover the idle, partial and
-full-load workloads of the specification. At idle no macro enable or clock
-pin toggles, and the macros draw only leakage.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - State
+     - Condition
+     - Standard-cell power at SS
+   * - Full load
+     - 8K60 10-bit, grain on all planes, AXI never stalled
+     - 22.70 mW
+   * - Partial load
+     - 4K60 8-bit out, grain on
+     - 8.77 mW
+   * - Idle
+     - clk running, root gate closed, no traffic
+     - 0.75 mW
+   * - BIST
+     - all 11 macros accessed every cycle for 7,680 cycles
+     - not measured
+   * - Reset
+     - every clock gate forced open while ``rst_n`` is asserted
+     - not measured
+
+The idle and partial figures come from the power runs at commit ef862bd on
+route3. At idle no macro enable or clock pin toggles, and the macros draw only
+leakage.
+
+SRAM power is an estimate, because the kit's macros have no power view. The
+IR and power analyses take 3.5 mW for each 256x128 macro and 1.5 mW for the
+256x32 macro when accessed every cycle, which is 36.5 mW for all 11 (the
+BIST state, and the upper bound of full load).
+
+
+Bumps and supply
+================
+
+The block expects to sit under one bump array at 50 um pitch, with VDD and
+VSS alternating on its sites as a checkerboard. The sites are at
+(25 + 50i, 25 + 50j) um from the block's lower-left corner, for i from 0 to 5
+and j from 0 to 2, with VDD where i + j is even and VSS where it is odd. That
+gives nine sites for each rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Rail
+     - Sites (x, y in um)
+   * - VDD
+     - (25, 25), (25, 125), (75, 75), (125, 25), (125, 125), (175, 75),
+       (225, 25), (225, 125), (275, 75)
+   * - VSS
+     - (25, 75), (75, 25), (75, 125), (125, 75), (175, 25), (175, 125),
+       (225, 75), (275, 25), (275, 125)
+
+The top grid is 4 um M9 straps every 5 um, alternating VDD and VSS, and the
+LEF gives them as the block's supply pins. Each 16 um pad covers a whole M9
+strap of its own rail (VDD at x = 22.5 + 50i um, VSS at x = 27.5 + 50i um),
+and the IR analysis feeds each site at four 4 x 4 um points on that strap.
+If the chip's array falls elsewhere on the block, its M9 straps must be moved
+to the real bump columns and the IR analysis repeated.
+
+The block's static drop limit is 2.4% per rail at full load (3% at 1.25 times
+full-load power), or 15 mV at 0.63 V, measured from its bump pads. Route3
+reached 9.8 mV on VDD and 9.9 mV on VSS. The drop in the package and above
+the pads adds to it and must come out of the chip's own share.
 
 
 Hand-off views
 ==============
 
-The repository's Makefile builds all views from a clean checkout.
+``make views`` builds every view from the final database of a layout
+(``LAYOUT``, ``build/layout`` by default) and gathers them in
+``$(LAYOUT)/views/``. It then checks them against each other and writes
+``check.log`` there. On route3 it took 1.8 minutes, the extraction of the
+three SPEF files included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 15 40 45
 
    * - View
-     - Contents
-   * - GDS
-     - the block's layout, macros merged
-   * - LEF
-     - abstract with outline, pins and M8 and M9 power
-   * - Liberty
-     - timing model of the block for each sign-off corner
-   * - Netlist
-     - final routed Verilog netlist with scan stitched
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - one constraint file for each mode (func, shift, bist)
+     - How it is made
+     - What it leaves out
+   * - ``final.gds``
+     - the routed DEF merged with the kit's cell layouts
+     - the SRAMs' layout, which the kit does not draw (their abstracts stand
+       in)
+   * - ``final.lef``
+     - abstract written by the router at the end of the flow
+     - everything inside the outline, which is obstructed on M1 to M9 and the
+       threshold layers. Only the M9 straps are given as VDD and VSS pins, and
+       the M8 grid is left out.
+   * - ``owr_slow.lib``, ``owr_typical.lib``, ``owr_fast.lib``
+     - timing model of the routed block at SS (0.63 V, 100 C), TT (0.70 V,
+       25 C) and FF (0.77 V, 0 C), each written alone with its own corner's
+       libraries and SPEF, from the functional constraints without driving
+       cells
+     - path exceptions that end on clocks or pins, so the crossings' one-period
+       bounds and the reset bounds are not in it and must come from your own
+       constraints. The SRAMs are timed by their typical view at every
+       corner. Power is not modelled.
+   * - ``final.v``
+     - routed netlist with scan stitched
+     - fill cells and supply connections
+   * - ``final_SS.spef``, ``final_TT.spef``, ``final_FF.spef``
+     - extracted parasitics of the routed block at each corner
+     - coupling to the chip's wiring over the block
+   * - ``owr_func.sdc``, ``owr_shift.sdc``, ``owr_bist.sdc``
+     - each mode's constraints read on the final database and written out
+       again, with the port budgets resolved to a reference register pin and
+       propagated clocks
+     - nothing of the mode, but the reference pins are valid for this
+       netlist alone
 
-With them come the timing reports of each mode at SS and FF, the IR report,
-idle, partial and full-load power, and the BIST and TAP simulations on the
-final netlist. The README gives the sign-off state and the measured results
-against the targets.
+The TT corner is loaded for the views alone, because the layout times SS and
+FF only. A view written with several corners loaded takes the slow corner's
+clock-to-output, so each Liberty view is made in a session of its own.
+
+The check reads every view back. The LEF must have the 315.36 x 157.68 um
+outline, every pin on the edge and layer of the table above, obstructions over
+the whole outline on M1 to M7, and supply pins on M8 or M9 only. The netlist,
+the LEF and the three Liberty views must have the same 429 ports with the same
+directions. The clock-to-output of every output must fall from SS to TT to FF,
+and each SDC must set its mode's clk period and ``scan_en``. The arcs it
+compares, at the smallest input slew and load of each table, late values:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - View
+     - clk to ``axi_awvalid``
+     - ``lf_valid`` setup to clk
+     - Outputs faster than the corner above
+   * - SS
+     - 555.62 ps
+     - -18.59 ps
+     - 
+   * - TT
+     - 403.39 ps
+     - -36.78 ps
+     - 211 of 211
+   * - FF
+     - 317.01 ps
+     - -39.68 ps
+     - 211 of 211
+
+Both arcs include the block's clock tree, which is why the setup is negative.
+The hand-off run extracted each corner's SPEF with ``make spef`` first. The
+three files came out alike, because the kit has one set of wire values, so
+the corners differ in cell delays alone.

@@ -14,7 +14,7 @@ cts: $(LAYOUT)/6_cts.def
 route: $(LAYOUT)/7_route.def
 final: $(LAYOUT)/final.def
 gds: $(LAYOUT)/final.gds
-views: $(foreach corner,$(CORNERS),$(LAYOUT)/owr_$(corner).lib)
+views: $(LAYOUT)/views/check.pass
 skew: $(LAYOUT)/skew.pass
 scan: $(LAYOUT)/scan.pass
 eco: $(LAYOUT)/eco/final.def
@@ -55,7 +55,8 @@ $(LAYOUT)/final.gds: $(LAYOUT)/final.def flow/merge_gds.py
 	@grep "^merge_gds" $(LAYOUT)/gds.log
 
 # Liberty views, one corner a session, so that each holds its own corner's delays
-$(LAYOUT)/owr_%.lib: $(LAYOUT)/final.spef flow/views.tcl flow/corners.tcl
+# The database and the corner's parasitics are added as prerequisites in flow/handoff.mk.
+$(LAYOUT)/owr_%.lib: flow/views.tcl flow/corners.tcl
 	@echo "views: $* corner"
 	$(call backend_views,$*)
 

@@ -1,0 +1,35 @@
+library (owr_slow) {
+  time_unit : "1ps";
+  cell ("owr") {
+    pin("clk") {
+      direction : input;
+      clock : true;
+    }
+    pin("lf_valid") {
+      direction : input;
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(template_1) {
+ values("-22.54");
+        }
+        fall_constraint(template_1) {
+ values("-18.59");
+        }
+      }
+    }
+    pin("axi_awvalid") {
+      direction : output;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_2) {
+ values("552.59");
+        }
+        cell_fall(template_2) {
+ values("555.62");
+        }
+      }
+    }
+  }
+}
