@@ -133,3 +133,25 @@ sources.VSS = [
   ["M9", 277.5, 19.0], ["M9", 277.5, 23.0], ["M9", 277.5, 27.0], ["M9", 277.5, 31.0],
   ["M9", 277.5, 119.0], ["M9", 277.5, 123.0], ["M9", 277.5, 127.0], ["M9", 277.5, 131.0]
 ]
+
+# The own checks of the final netlist and DEF, each shown failing on its bad input planted over the built file
+[[fault]]
+name = "unbalanced_scan_chains"
+build = "cp tests/cases/scan_chain_long.v build/layout/final.v"
+command = "python3 scripts/scan_chains.py build/layout/final.v"
+says = "scan_chains: FAIL"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "ungated_flops"
+build = "cp tests/cases/gating_ungated.v build/layout/final.v"
+command = "python3 scripts/check_gating.py build/layout/final.v"
+says = "check_gating: FAIL"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "slvt_heavy"
+build = "cp tests/cases/vt_slvt_heavy.def build/layout/final.def"
+command = "python3 scripts/check_vt.py build/layout/final.def"
+says = "check_vt: FAIL"
+needs = ["build/layout/final.def"]
