@@ -210,6 +210,10 @@ check-cases:
 	! python3 scripts/handoff_views.py --outline 20 10 --lef tests/cases/views_mixed_corners/owr.lef \
 	  --netlist tests/cases/views_mixed_corners/owr.v --lib slow=tests/cases/views_mixed_corners/owr_slow.lib \
 	  --lib fast=tests/cases/views_mixed_corners/owr_fast.lib
+	! python3 scripts/power_breakdown.py tests/cases/power_breakdown_short_row
+	! python3 scripts/power_tables.py --mode full=tests/cases/power_ir_high/full.json \
+	  partial=tests/cases/power_ir_high/partial.json idle=tests/cases/power_ir_high/idle.json \
+	  --ir func=tests/cases/power_ir_high/func_ir.json --runs full=case
 	$(MAKE) --no-print-directory monitor-cases
 	@echo "check-cases: every own check failed on its bad input"
 
