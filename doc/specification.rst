@@ -456,6 +456,13 @@ flops must sit behind a gate, which allows about 680 ungated flops. A
 macro's ``ce_in`` is high only for an access, and at idle no macro enable or
 clock pin toggles. The test enable of each gate is ``scan_en``.
 
+The frame unit's copy of the grain parameters (631 flops) loads only on a
+frame start, whose enable qualifies the command crossing's data. Synthesis
+does not gate such an enable, so the copy has its own ``owr_icg`` enabled by
+the start. It has no reset, so a reset need not open its gate. Without that
+gate the copy took every clk edge while the root gate was open, which at
+partial load is nearly always.
+
 Balanced latency
 ----------------
 

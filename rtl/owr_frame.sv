@@ -49,10 +49,20 @@ module owr_frame
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (frame_start) begin
-      grain <= grain_p;
-    end
+  // Gate the grain copy's clock, since only a start loads it
+  // Synthesis leaves this enable ungated because it qualifies the command crossing's data, and 631 flops would
+  // otherwise take every clk edge.
+  logic clk_grain;
+
+  owr_icg u_grain_gate (
+    .clk         (clk),
+    .enable      (frame_start),
+    .test_enable (1'b0),
+    .gclk        (clk_grain)
+  );
+
+  always_ff @(posedge clk_grain) begin
+    grain <= grain_p;
   end
 
   // size the frame in superblocks
