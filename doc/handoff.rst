@@ -3,11 +3,12 @@ Adare-OWR hand-off timing
 ==========================
 
 The output writer runs ``clk`` at 1.0 GHz, ``pclk`` at 100 MHz and ``tck`` at
-25 MHz, and the routed block is timed in each of its three modes at three
-corners. Every session reads the routed database, the corner's extracted
-parasitics and the mode's constraints, and times the clocks through the built
-tree. The constraints carry 30 ps of setup and 8 ps of hold uncertainty, and
-5% on-chip variation on cells and wires.
+25 MHz. The routed block, on its outline frozen at 315.36 x 157.68 um, is
+timed in each of its three modes at three corners. Every session reads the
+routed database, the corner's extracted parasitics and the mode's
+constraints, and times the clocks through the built tree. The constraints
+carry 30 ps of setup and 8 ps of hold uncertainty, and 5% on-chip variation
+on cells and wires.
 
 Modes and corners
 =================
@@ -61,34 +62,36 @@ with a single model, so the three files are identical and the corners differ
 in their cells only. No wire is slower at SS or faster at FF than at TT.
 
 You can compare two extractions net by net with
-``scripts/report_spef_compare.py``. The SS file from ``make spef`` on route3 has
-the same capacitance on every net as the flow's own ``final.spef`` of route3,
-which is extracted in the finishing session, and the same resistance on all
-but 31 of its 79,479 nets. Of those, ``_012549_`` differs most, with 248 ohm
-against 189 ohm, and the cause was not looked into. The sign-off command extracts the same layout with OpenROAD's own
-extractor and finds less capacitance, most of all on short nets.
+``scripts/report_spef_compare.py``. In the route4 pre-release run, the SS file
+from ``make spef`` has the same capacitance on every net as the flow's own
+``final.spef``, which is extracted in the finishing session, and the same
+resistance on all but 41 of its 77,886 nets. Of those, ``_003072_`` differs
+most, with 200 ohm in ``final_SS.spef`` against 142 ohm in ``final.spef``, and
+the cause was not looked into. The sign-off command extracts the same layout
+with OpenROAD's own extractor and finds less capacitance, most of all on short
+nets.
 
-.. table:: Net capacitance of route3 at SS, from scripts/report_spef_compare.py
+.. table:: Net capacitance of route4 at SS, from scripts/report_spef_compare.py on the files of the route4 pre-release run
 
-   +-------------------------+-------------------+-------------------+----------------------+
-   | Net                     | Flow final.spef   | final_SS.spef     | Sign-off SS.spef     |
-   +=========================+===================+===================+======================+
-   | ``_000001_`` (short)    | 0.541 fF          | 0.541 fF          | 0.257 fF             |
-   +-------------------------+-------------------+-------------------+----------------------+
-   | ``_040325_``            | 16.929 fF         | 16.929 fF         | 17.181 fF            |
-   +-------------------------+-------------------+-------------------+----------------------+
-   | ``clknet_0_clk``        | 11.257 fF         | 11.257 fF         | 10.842 fF            |
-   +-------------------------+-------------------+-------------------+----------------------+
-   | ``scan_en_gates_18``    | 32.392 fF         | 32.392 fF         | 31.064 fF            |
-   +-------------------------+-------------------+-------------------+----------------------+
-   | ``net9097`` (largest)   | 49.661 fF         | 49.661 fF         | 47.454 fF            |
-   +-------------------------+-------------------+-------------------+----------------------+
-   | All 79,479 nets         | 105.07 pF         | 105.07 pF         | 95.65 pF (79,453)    |
-   +-------------------------+-------------------+-------------------+----------------------+
+   +-----------------------------+-------------------+-------------------+----------------------+
+   | Net                         | Flow final.spef   | final_SS.spef     | Sign-off SS.spef     |
+   +=============================+===================+===================+======================+
+   | ``_000001_`` (short)        | 0.412 fF          | 0.412 fF          | 0.354 fF             |
+   +-----------------------------+-------------------+-------------------+----------------------+
+   | ``clknet_0__016925_``       | 30.355 fF         | 30.355 fF         | 31.463 fF            |
+   +-----------------------------+-------------------+-------------------+----------------------+
+   | ``clknet_0_clk``            | 11.369 fF         | 11.369 fF         | 10.949 fF            |
+   +-----------------------------+-------------------+-------------------+----------------------+
+   | ``scan_en_gates_18``        | 12.319 fF         | 12.319 fF         | 11.242 fF            |
+   +-----------------------------+-------------------+-------------------+----------------------+
+   | ``net5328`` (largest)       | 35.484 fF         | 35.484 fF         | 34.869 fF            |
+   +-----------------------------+-------------------+-------------------+----------------------+
+   | All 77,886 nets             | 104.54 pF         | 104.54 pF         | 95.36 pF (77,860)    |
+   +-----------------------------+-------------------+-------------------+----------------------+
 
 Over the nets that both files hold, the sign-off extraction gives a median of
-0.86 times the capacitance of ``final_SS.spef``, and between 0.30 and 1.27
-times on single nets. Its resistance is up to 3% higher on the nets above.
+0.86 times the capacitance of ``final_SS.spef``, and between 0.35 and 1.43
+times on single nets. Its resistance is up to 2% higher on the nets above.
 The flow's extraction is the pessimistic one for setup and the optimistic one
 for hold.
 
@@ -127,70 +130,84 @@ the table script fails on a summary with a missing or unparsed figure.
 Results
 =======
 
-The tables below are from route3, reported by ``make reports`` on its final
-database with the parasitics of ``make spef``. Slack is in ps. The port
+The tables below are from route4, make reports at commit 95584a9, run in the
+route4 pre-release run on its final database with the parasitics of
+``make spef``. Slack is in ps. The port
 columns give the worst slack of all paths from inputs and of all paths to
 outputs, late and early, and a port budget is met when all four are positive.
 Removal shows no path, because every asynchronous reset pin is driven from
 the reset ports, which have no hold check. Fanout is not limited by the
 Liberty or the SDC, so its count is zero by construction.
 
-.. Generated by scripts/report_tables.py from the summaries of route3, make reports (build/backend/route3).
+.. Generated by scripts/report_tables.py from the summaries of route4 (commit 95584a9), make reports (build/layout).
 
-.. table:: func mode, slack in ps (route3, make reports)
-
-   +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
-   | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS | Recovery | Removal | Inputs max / min | Outputs max / min | Slew, cap, fanout | Ports met |
-   +========+===========+===========+==========+==========+==========+=========+==================+===================+===================+===========+
-   | SS     | +30.1     | 0.0       | +24.6    | 0.0      | +609.3   | no path | +34.2 / +31.0    | +212.6 / +53.4    | 0, 0, 0           | yes       |
-   +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
-   | TT     | +155.4    | 0.0       | +12.9    | 0.0      | +735.0   | no path | +155.4 / +19.2   | +281.4 / +38.3    | 0, 0, 0           | yes       |
-   +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
-   | FF     | +219.4    | 0.0       | +7.8     | 0.0      | +806.2   | no path | +219.4 / +13.7   | +317.1 / +26.1    | 0, 0, 0           | yes       |
-   +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
-
-.. table:: shift mode, slack in ps (route3, make reports)
+.. table:: func mode, slack in ps (route4 (commit 95584a9), make reports)
 
    +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
    | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS | Recovery | Removal | Inputs max / min | Outputs max / min | Slew, cap, fanout | Ports met |
    +========+===========+===========+==========+==========+==========+=========+==================+===================+===================+===========+
-   | SS     | +279.9    | 0.0       | +24.6    | 0.0      | +609.3   | no path | +609.3 / +31.0   | +1816.8 / +53.4   | 0, 0, 0           | yes       |
+   | SS     | +28.2     | 0.0       | +14.6    | 0.0      | +919.2   | no path | +54.4 / +14.6    | +152.7 / +67.2    | 0, 0, 0           | yes       |
    +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
-   | TT     | +521.5    | 0.0       | +12.9    | 0.0      | +735.0   | no path | +735.0 / +19.2   | +1869.9 / +38.3   | 0, 0, 0           | yes       |
+   | TT     | +165.6    | 0.0       | +8.6     | 0.0      | +944.2   | no path | +165.6 / +8.6    | +248.3 / +50.4    | 0, 0, 0           | yes       |
    +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
-   | FF     | +648.0    | 0.0       | +7.8     | 0.0      | +806.2   | no path | +806.2 / +13.7   | +1898.8 / +26.1   | 0, 0, 0           | yes       |
+   | FF     | +227.6    | 0.0       | +7.8     | 0.0      | +959.7   | no path | +227.6 / +7.8    | +300.0 / +33.9    | 0, 0, 0           | yes       |
    +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
 
-.. table:: bist mode, slack in ps (route3, make reports)
+.. table:: shift mode, slack in ps (route4 (commit 95584a9), make reports)
 
    +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
    | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS | Recovery | Removal | Inputs max / min | Outputs max / min | Slew, cap, fanout | Ports met |
    +========+===========+===========+==========+==========+==========+=========+==================+===================+===================+===========+
-   | SS     | +30.1     | 0.0       | +24.6    | 0.0      | +609.3   | no path | +34.2 / +31.0    | +212.6 / +53.4    | 0, 0, 0           | yes       |
+   | SS     | +456.2    | 0.0       | +14.6    | 0.0      | +919.2   | no path | +919.2 / +14.6   | +1811.5 / +67.2   | 0, 0, 0           | yes       |
    +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
-   | TT     | +155.4    | 0.0       | +12.9    | 0.0      | +735.0   | no path | +155.4 / +19.2   | +281.4 / +38.3    | 0, 0, 0           | yes       |
+   | TT     | +630.2    | 0.0       | +8.6     | 0.0      | +944.2   | no path | +944.2 / +8.6    | +1865.6 / +50.4   | 0, 0, 0           | yes       |
    +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
-   | FF     | +219.4    | 0.0       | +7.8     | 0.0      | +806.2   | no path | +219.4 / +13.7   | +317.1 / +26.1    | 0, 0, 0           | yes       |
+   | FF     | +728.5    | 0.0       | +7.8     | 0.0      | +959.7   | no path | +959.7 / +7.8    | +1895.1 / +33.9   | 0, 0, 0           | yes       |
    +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
 
-The three modes share their worst hold paths, which are scan hops from one
-flop's output straight into the next flop's scan input. The hold checks at the
-scan inputs stay in func and bist, because the kit's scan flop also has a
-check on its scan input without a condition. bist has the figures of func,
-because the lanes and the AXI port are timed in both.
+.. table:: bist mode, slack in ps (route4 (commit 95584a9), make reports)
+
+   +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
+   | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS | Recovery | Removal | Inputs max / min | Outputs max / min | Slew, cap, fanout | Ports met |
+   +========+===========+===========+==========+==========+==========+=========+==================+===================+===================+===========+
+   | SS     | +28.2     | 0.0       | +14.6    | 0.0      | +919.2   | no path | +54.9 / +14.6    | +153.0 / +67.8    | 0, 0, 0           | yes       |
+   +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
+   | TT     | +167.1    | 0.0       | +8.6     | 0.0      | +944.2   | no path | +167.1 / +8.6    | +241.7 / +45.0    | 0, 0, 0           | yes       |
+   +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
+   | FF     | +228.1    | 0.0       | +7.8     | 0.0      | +959.7   | no path | +228.1 / +7.8    | +296.6 / +34.4    | 0, 0, 0           | yes       |
+   +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
+
+The three modes share their worst hold paths. At SS these are APB inputs
+(``apb_pwdata`` and ``apb_paddr``) at their zero minimum input delay, which
+reach ``u_regs`` through a hold buffer and an input buffer. At FF the same
+inputs mix with scan hops from one flop's output straight into the next
+flop's scan input. The hold checks at the scan inputs stay in func and bist,
+because the kit's scan flop also has a check on its scan input without a
+condition. bist has the setup and hold WNS of func at SS, because the lanes
+are timed in both. The port budgets are taken from the clock arrival at a
+reference register near the mean, and the func and bist sessions resolve it
+to different registers (``u_raster_rd.sb_ofs_left[8]`` and
+``g_lane[2].u_lane.s1_luma_avg[5]`` at FF). Their port columns therefore
+differ by up to 6.6 ps, and their setup at TT and FF, which the input
+``axi_awready`` sets, by up to 1.5 ps.
 
 Comparison with the sign-off command
 ====================================
 
-The whole sign-off run of commit b07a3b8 on route3 found +35.6 ps of setup at
-func SS and +6.9 ps of hold at worst. The reports above differ from it by the
-extraction alone. Timed in the same session with the sign-off command's SS
-parasitics of route3 (from its slack check, run again on route3 alone) in place
-of ``final_SS.spef``, func SS gives +35.2 ps of setup and +22.8 ps of hold
-(sign-off +22.7 ps), and shift SS gives +299.3 ps of setup (sign-off
+The figures of the whole sign-off run on route4, from the route4 pre-release
+run, are in the run record "007 Closure, partial-load gate and release" in
+``runs/``, and they are not repeated here.
+
+The reports above differ from the sign-off run by the extraction alone. This
+was shown on route3 and was not repeated on route4. The whole sign-off run of
+commit b07a3b8 on route3 found +35.6 ps of setup at func SS and +6.9 ps of
+hold at worst. Timed in the same session with the sign-off command's SS
+parasitics of route3 (from its slack check, run again on route3 alone) in
+place of ``final_SS.spef``, func SS gave +35.2 ps of setup and +22.8 ps of
+hold (sign-off +22.7 ps), and shift SS gave +299.3 ps of setup (sign-off
 +299.3 ps).
 
-.. list-table:: Slack in ps on route3
+.. list-table:: Slack in ps on route3, not on route4
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -215,26 +232,29 @@ of ``final_SS.spef``, func SS gives +35.2 ps of setup and +22.8 ps of hold
      - +7.8
      - not run
 
-The largest gap, 19.4 ps, is on the worst shift path, the ``pclk`` to ``clk``
-crossing from ``u_regs.cmd_kind[0]`` to ``u_frame.frame[121]``. Its bound is
-one ``clk`` period whatever the mode. It drives nets of 11 to 31 loads, which
-carry 4 to 7% more load in ``final_SS.spef`` than in the sign-off extraction,
-so that each of its ten stages is up to 4 ps slower and the data arrives at
-678.3 ps against 659.7 ps. The func gap of 5.5 ps is on the lane
-adder path, which is local and carries little wire.
+On route3 the largest gap, 19.4 ps, was on the worst shift path, the ``pclk``
+to ``clk`` crossing from ``u_regs.cmd_kind[0]`` to ``u_frame.frame[121]``. It
+drove nets of 11 to 31 loads, which carried 4 to 7% more load in
+``final_SS.spef`` than in the sign-off extraction, so that each of its ten
+stages was up to 4 ps slower. The func gap of 5.5 ps was on the lane adder
+path, which is local and carries little wire.
 
 Worst paths
 ===========
 
-In func and bist the worst setup paths at SS run from the template registers
-(``u_tmpl.o_g_above*``) through lane 0's horizontal seam blend of the row
-above into ``s1_hsum_above``, 15 to 17 cells deep with seven full adders in a
-row, and stay within a box of 3 by 5 um, so the adder limits them and not the
-wire. Next come the AXI inputs ``axi_awready`` and ``axi_wready``, limited by their 550 ps
-port budget. In shift the worst setup paths are the ``pclk`` to ``clk``
-crossing into the frame parameters, which keeps its one-period bound while
-``clk`` slows to 100 MHz, and runs 60 um from ``u_regs`` to ``u_frame``. The
-worst hold paths at FF in every mode are scan hops with no cell between the
-flops, in ``u_axi_wr`` and ``u_tmpl``. Only the flop's own delay covers the
-hold time, the 8 ps uncertainty and the skew between neighbours, which leaves
-7.8 to 8.7 ps.
+In func and bist the worst setup paths at SS run through the lanes' adders.
+The worst runs from the template registers (``u_tmpl.o_g_above*``) through
+lane 0's horizontal seam blend of the row above into ``s1_hsum_above``, and
+the next ones end in the vertical sums (``s3_vsum``) of lanes 0 and 3 and in
+lane 3's ``s2_combined``. They are 14 to 22 cells deep with eight to ten full
+adders each, and stay within boxes of at most 14 by 9 um, so the adders limit
+them and not the wire. The AXI input ``axi_awready`` follows at +54.4 ps,
+limited by its 550 ps port budget. In shift the worst setup paths are the
+``pclk`` to ``clk`` crossing from ``u_regs.cmd_kind[0]`` into the frame unit
+(``u_frame.busy`` and the frame parameters), which keeps its one-period bound
+while ``clk`` slows to 100 MHz. Its ends lie about 60 um apart, and its data
+arrives at 513.7 ps. The worst hold path at FF in every mode is
+``apb_pwdata[8]`` into ``u_regs.wdata[8]`` at +7.8 ps. Next come scan hops
+with no cell between the flops, in ``u_axi_wr`` and ``u_tmpl``, where only the
+flop's own delay covers the hold time, the 8 ps uncertainty and the skew
+between neighbours. The ten worst hold paths at FF leave 7.8 to 9.3 ps.

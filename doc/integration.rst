@@ -6,14 +6,19 @@ The output writer is a hard block, placed once beside each decoder core. It
 takes the loop filter's stream on its west edge and writes frames into the
 memory fabric from its east edge. APB, the test port and the scan ports come
 in on the north edge, and the south edge is covered by the SRAM row. The
-outline is 315.36 x 157.68 um. Port names, registers and their rules are in
-the interface specification (Adare-OWR interface), and the budgets behind the
-numbers below are derived in the Adare-OWR output writer specification.
+outline is frozen at 315.36 x 157.68 um. Port names, registers and their
+rules are in the interface specification (Adare-OWR interface), and the
+budgets behind the numbers below are derived in the Adare-OWR output writer
+specification.
 
-Unless a figure names another run, it comes from the routed layout route3 and
-the whole sign-off run on it at commit b07a3b8. Figures from the hand-off
-views and the BIST and TAP runs come from ``make views`` and ``make bist-tap``
-on route3 at commit 07c8f72 (called the hand-off run below).
+Unless a figure names another run, it comes from the routed layout route4,
+built from a clean checkout of commit 95584a9 and checked by its
+``make signoff`` (called the route4 pre-release run below). The views, the
+BIST and TAP runs, the scan chains and the idle and partial power are from
+that run. The full-load power and the static IR drop come only from the whole
+sign-off run, so those two figures are still route3's, from the whole
+sign-off run at commit b07a3b8. Route4's are in the run record "007 Closure,
+partial-load gate and release" in ``runs/``.
 
 
 Pins
@@ -53,8 +58,9 @@ east edges and on M5 on the north edge. The south edge has no pins.
      - macro row
 
 Your wires may use M1 to M7 up to the pins, because the block routes signals
-on M1 to M7 alone. M8 and M9 carry the block's power grid. The hand-off run
-read these sides and layers back from the LEF.
+on M1 to M7 alone. M8 and M9 carry the block's power grid. The route4
+pre-release run read these sides and layers back from the LEF
+(``make views``).
 
 
 Clocks and resets
@@ -85,8 +91,9 @@ on them, and chip timing should take them from the block's SDC.
 
 Each clock has its own tree inside the block. The Liberty views carry the
 insertion delay from the ``clk`` pin to the registers, so chip timing that
-uses them sees the tree. At zero input slew it is 378 to 435 ps at SS, 283 to
-322 ps at TT and 226 to 258 ps at FF (hand-off run).
+uses them sees the tree. At zero input slew and a rising clock it is 390 to
+445 ps at SS, 288 to 332 ps at TT and 228 to 268 ps at FF (route4
+pre-release run, ``make views``).
 
 ``rst_n`` and ``presetn`` can be asserted without a clock. Because the resets
 inside are synchronous, a reset takes effect only while its clock runs, and
@@ -265,8 +272,10 @@ test again with bit 5 of word 200 of one macro's model stuck at 1
 (``BIST_STUCK``, the offset store by default). The last run passes only when
 every BIST result of the bench reads exactly that macro's fail bit and done.
 Each bench run of the BIST test makes 11 BIST runs (at an idle block, beside a
-waiting frame and beside START at eight delays). In the hand-off run,
-``make bist-tap`` took 1.4 minutes at 2 simulator threads and gave:
+waiting frame and beside START at eight delays). In the route4 pre-release
+run, ``make bist-tap`` gave the first three rows below. The T2 row is from
+route3, because the pre-release run plants the fault in the offset store
+only.
 
 .. list-table::
    :header-rows: 1
@@ -284,11 +293,11 @@ waiting frame and beside START at eight delays). In the hand-off run,
    * - bist, offset store stuck
      - 0x2002 in all 11 runs (fail bit 13)
      - BENCH PASS, check PASS
-   * - bist, T2 stuck (by hand)
+   * - bist, T2 stuck (by hand, route3)
      - 0x0802 in all 11 runs (fail bit 11)
      - BENCH PASS, check PASS
 
-The first lines of the stuck run's log and its check read::
+The first lines of the stuck run's log and its check on route4 read::
 
    owr_tb.dut.u_offset.u_store.u_macro: bit 5 of word 200 stuck at 1
    [23811.3 ns] first run: BIST register 0x2002 after about 7680 ns
@@ -318,15 +327,15 @@ scan ports.
    * - Chains
      - Clock
      - Ports
-     - Length in route3
+     - Length in route4
    * - 14
      - clk
      - ``scan_in[13:0]``, ``scan_out[13:0]``
-     - 552 to 1,031 flops
+     - 1,030 to 1,031 flops
    * - 2
      - pclk
      - ``scan_in[15:14]``, ``scan_out[15:14]``
-     - 552 to 1,031 flops
+     - 552 flops
 
 A chain may invert its data, because the kit's scan flop has only a QN
 output. Take each chain's inversion and length from the stitched netlist
@@ -350,23 +359,25 @@ states of activity.
      - Standard-cell power at SS
    * - Full load
      - 8K60 10-bit, grain on all planes, AXI never stalled
-     - 22.70 mW
+     - 22.70 mW (route3)
    * - Partial load
      - 4K60 8-bit out, grain on
-     - 8.77 mW
+     - 7.72 mW
    * - Idle
      - clk running, root gate closed, no traffic
-     - 0.75 mW
+     - 0.735 mW
    * - BIST
      - all 11 macros accessed every cycle for 7,680 cycles
-     - not measured
+     - 13.42 mW
    * - Reset
      - every clock gate forced open while ``rst_n`` is asserted
      - not measured
 
-The idle and partial figures come from the power runs at commit ef862bd on
-route3. At idle no macro enable or clock pin toggles, and the macros draw only
-leakage.
+The idle and partial figures come from the sign-off power check on route4 in
+the pre-release run, and the BIST figure from ``make power-bist`` on the same
+layout, over the first BIST pass. The full-load figure is route3's, from its
+whole sign-off run. At idle no macro enable or clock pin toggles (route4,
+``make sram-idle``), and the macros draw only leakage.
 
 SRAM power is an estimate, because the kit's macros have no power view. The
 IR and power analyses take 3.5 mW for each 256x128 macro and 1.5 mW for the
@@ -405,8 +416,10 @@ to the real bump columns and the IR analysis repeated.
 
 The block's static drop limit is 2.4% per rail at full load (3% at 1.25 times
 full-load power), or 15 mV at 0.63 V, measured from its bump pads. Route3
-reached 9.8 mV on VDD and 9.9 mV on VSS. The drop in the package and above
-the pads adds to it and must come out of the chip's own share.
+reached 9.8 mV on VDD and 9.9 mV on VSS in its whole sign-off run. Route4's
+full-load figures come from the whole sign-off run of the pre-release run and
+are in its run record. The drop in the package and above the pads adds to it
+and must come out of the chip's own share.
 
 
 Hand-off views
@@ -415,8 +428,9 @@ Hand-off views
 ``make views`` builds every view from the final database of a layout
 (``LAYOUT``, ``build/layout`` by default) and gathers them in
 ``$(LAYOUT)/views/``. It then checks them against each other and writes
-``check.log`` there. On route3 it took 1.8 minutes, the extraction of the
-three SPEF files included.
+``check.log`` there. On route3, run alone, it took 1.8 minutes, the extraction
+of the three SPEF files included. The pre-release run ran it beside other
+jobs, so its time is not given.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +480,8 @@ the whole outline on M1 to M7, and supply pins on M8 or M9 only. The netlist,
 the LEF and the three Liberty views must have the same 429 ports with the same
 directions. The clock-to-output of every output must fall from SS to TT to FF,
 and each SDC must set its mode's clk period and ``scan_en``. The arcs it
-compares, at the smallest input slew and load of each table, late values:
+compares, at the smallest input slew and load of each table, late values, in
+the route4 pre-release run:
 
 .. list-table::
    :header-rows: 1
@@ -477,19 +492,19 @@ compares, at the smallest input slew and load of each table, late values:
      - ``lf_valid`` setup to clk
      - Outputs faster than the corner above
    * - SS
-     - 555.62 ps
-     - -18.59 ps
+     - 582.44 ps
+     - -8.77 ps
      - 
    * - TT
-     - 403.39 ps
-     - -36.78 ps
+     - 419.12 ps
+     - -28.17 ps
      - 211 of 211
    * - FF
-     - 317.01 ps
-     - -39.68 ps
+     - 327.11 ps
+     - -38.11 ps
      - 211 of 211
 
 Both arcs include the block's clock tree, which is why the setup is negative.
-The hand-off run extracted each corner's SPEF with ``make spef`` first. The
-three files came out alike, because the kit has one set of wire values, so
-the corners differ in cell delays alone.
+The route4 pre-release run extracted each corner's SPEF with ``make spef``
+first. The three files came out alike, because the kit has one set of wire
+values, so the corners differ in cell delays alone.

@@ -49,7 +49,7 @@ no power window, and the sign-off configuration takes its window from the
 figures that a run prints. ``make power-bist`` therefore runs the checks with
 a copy of ``signoff/owr.toml`` that differs only in a fixed window on the
 first BIST pass (``BIST_FROM_NS`` and ``BIST_TO_NS``). The pass starts after
-16.1 us and ends before 23.8 us in the run's log on route3. You must check
+16.1 us and ends before 23.8 us in the run's log on route3 and route4. You must check
 the window against that log when the testbench changes.
 
 The BIST pass runs clk at 1 GHz, as in functional mode, and the power check
@@ -101,34 +101,32 @@ Partial-load margin
 
 At partial load the root gate stays open (the stager always holds part of a
 superblock) and the back-end gate is open on about 19% of the cycles, as the
-specification's Power section expects. The margin is small because 1,515
-flip-flops sit directly on the root branch ``clk_g`` without a gate of their
-own, and most of them hold still:
+specification's Power section expects. On route3 the margin was 1.3 points,
+because 1,515 flip-flops sat directly on the root branch ``clk_g`` without a
+gate of their own while most of them held still:
 
-=========================================  =====  =================  ================
-Registers on ``clk_g``                     Flops  Partial load (mW)  Data toggles
-=========================================  =====  =================  ================
-``u_frame.grain``                          631    0.613              none
-``u_frame.frame``                          207    0.201              none
-``u_tmpl.g_bank[*].u_bank.wdata_q``        512    0.493              none
-=========================================  =====  =================  ================
+=========================================  =====  ==========================  ================
+Registers on ``clk_g`` in route3           Flops  Partial load, route3 (mW)   Data toggles
+=========================================  =====  ==========================  ================
+``u_frame.grain``                          631    0.613                       none
+``u_frame.frame``                          207    0.201                       none
+``u_tmpl.g_bank[*].u_bank.wdata_q``        512    0.493                       none
+=========================================  =====  ==========================  ================
 
 The figures come from the partial run on route3 (sign-off folder of the
 ``test=partial`` power check). ``u_frame.grain`` and ``u_frame.frame`` load
-only on ``frame_start``. ``wdata_q`` in ``owr_sram_256x128`` loads on every
-access (``bist_sel ? bist_ce : ce``), although only a write uses it, and the
-template banks are read on every lane cycle. Synthesis kept these enables as
-recirculating multiplexers, so the flops see every clk_g edge. The leaf
-buffers that serve only ``u_frame`` add 0.45 mW.
+only on ``frame_start``, and ``wdata_q`` in ``owr_sram_256x128`` loads on every
+access (``bist_sel ? bist_ce : ce``), although only a write uses it. Synthesis
+kept these enables as recirculating multiplexers, so the flops saw every clk_g
+edge, and the leaf buffers that served only ``u_frame`` added 0.45 mW.
 
-The fix is a local gate for each group, with the enable that already exists:
-an ``owr_icg`` on clk_g in ``owr_frame`` enabled by ``frame_start`` (and by
-reset, for the ``frame`` copy), and ``wdata_q`` loaded only on a write
-(``bist_sel ? bist_ce && bist_we : ce && we``) behind a gate with that enable.
-That removes about 1.3 mW from ``u_frame`` and about 0.5 mW from the template
-banks in both partial and full load. Partial load would then be about 7.0 mW
-against 20.9 mW, or about 33% of full load, against 38.7% now. This change is
-not made on route3.
+The grain copy, the largest group, now has its own ``owr_icg`` enabled by
+``frame_start`` (route4). Synthesis had left its enable ungated because it
+qualifies the command crossing's data. The frame copy and the template banks'
+``wdata_q`` are left as they are. The frame copy is read by the stager before
+the first start and has a reset, and ``wdata_q`` would need an enable on the
+write alone in every SRAM wrapper. Both would take a new layout pass, for
+about 0.7 mW more at partial load.
 
 The pclk register file (``u_regs``) has no gate either, although the
 specification gates it by its write enable. Its 1,064 flops on pclk cost
