@@ -237,10 +237,8 @@ $(LAYOUT)/final.png: $(LAYOUT)/final.def flow/picture.tcl
 .PHONY: signoff
 OWN_CHECKS := skew scan scan-shift xprop-netlist own-checks sram-idle gate-counters bist-gate bist-tap
 OWN_LOGS := $(BUILD)/own
-# Twelve jobs took the whole run on route3 through in 84 minutes, where four took 163. SIGNOFF_FLAGS=--release
-# makes the whole run the release run, which adds the release bars and leaves nothing open.
+# Twelve jobs took the whole run on route3 through in 84 minutes, where four took 163.
 SIGNOFF_JOBS ?= 12
-SIGNOFF_FLAGS ?=
 signoff: $(LAYOUT)/final.gds views $(LAYOUT)/final.png $(DFT)/cells_L.v
 	@rm -rf $(OWN_LOGS) && mkdir -p $(OWN_LOGS)
 	@echo "signoff: power runs and own checks beside the whole run, logs in $(OWN_LOGS)"
@@ -250,7 +248,7 @@ signoff: $(LAYOUT)/final.gds views $(LAYOUT)/final.png $(DFT)/cells_L.v
 	    $(MAKE) --no-print-directory THREADS=2 $$check > $(OWN_LOGS)/$$check.log 2>&1; \
 	    echo $$? > $(OWN_LOGS)/$$check.status; \
 	  done ) & \
-	signoff run -j $(SIGNOFF_JOBS) signoff/owr.toml -D layout=$(LAYOUT)/final $(SIGNOFF_FLAGS) --record --out $(BUILD)/signoff/owr 2>&1 | tee $(OWN_LOGS)/signoff.log; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/owr.toml -D layout=$(LAYOUT)/final --record --out $(BUILD)/signoff/owr 2>&1 | tee $(OWN_LOGS)/signoff.log; \
 	wait
 	@python3 scripts/check_power_ratio.py $(SIGNOFF_POWER)/idle/report.json $(SIGNOFF_POWER)/partial/report.json \
 	  $(FULL_POWER) > $(OWN_LOGS)/power.log 2>&1; echo $$? > $(OWN_LOGS)/power.status
@@ -261,6 +259,14 @@ signoff: $(LAYOUT)/final.gds views $(LAYOUT)/final.png $(DFT)/cells_L.v
 	echo "own checks failed:$${failed:- none}"; \
 	verdict=$$(grep "^SIGNOFF " $(OWN_LOGS)/signoff.log | tail -n 1); echo "sign-off verdict: $$verdict"; \
 	test -z "$$failed" && case "$$verdict" in "SIGNOFF PASS"*) true ;; *) false ;; esac
+
+# The release run: the whole run again with the release bars, against the record that make signoff wrote and that
+# is committed. It writes no record, since the command takes --release and --record only in runs of their own.
+.PHONY: release
+release: $(LAYOUT)/final.gds views $(LAYOUT)/final.png
+	signoff run -j $(SIGNOFF_JOBS) signoff/owr.toml -D layout=$(LAYOUT)/final --release --out $(BUILD)/signoff/release \
+	  2>&1 | tee $(BUILD)/signoff-release.log
+	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff-release.log
 
 # Everything that CI runs, with a count at the end
 CI_STEPS := bench place equivalence early check pictures check-cases xprop-rtl latency
