@@ -77,9 +77,10 @@ First review
        busy, and the back-end gate enable after every cycle of an active
        March. An injected macro fault sets one fail bit.
      - passes: ``bist`` run, stuck bit in T3 sets its fail bit alone, on the RTL and, in the sign-off gate
-       simulation of route3, on the synthesized and routed netlists (four starts each). ``make bist-gate``
-       passes on the RTL with and without the stuck bit (104,865 busy cycles, neither enable ever low) and
-       fails on the patches that take BIST out of the root's close condition or the back-end enable
+       simulation of route3, on the synthesized and routed netlists (four starts each); on route4 the
+       routed netlist's runs are open (run record 007). ``make bist-gate`` passes on the RTL with and without the stuck bit (104,865 busy cycles,
+       neither enable ever low) and fails on the patches that take BIST out of the root's close condition or
+       the back-end enable
    * - DR5
      - The wake group was clocked from the root, 180 to 300 ps ahead of the
        gated registers at SS. Paths from status flops to the wake controller
@@ -91,7 +92,8 @@ First review
        period less that latency.
      - Sign-off timing (clocks, port skew) at SS and FF, and the skew script
        after the clock tree.
-     - passes: skew 25.9 ps, port skew 10.7 ps in sign-off timing of run route3; 38.1 ps at SS over
+     - passes: sign-off clocks check (skew and port skew) of route4 in run signoff-2 (run record 007), and
+       skew 25.9 ps, port skew 10.7 ps in sign-off timing of route3; 34.5 ps at SS over
        registers and SRAM clock pins by the skew script
    * - DR6
      - VSS bumps offset by 25 um from a VDD array gave 18 VDD and 10 VSS
@@ -116,7 +118,8 @@ First review
        ``+test=partial``, ratio at most 0.40. ``make gate-counters``:
        open-cycle counters of the root and both branch gates in
        ``+test=partial``, with the open cycles in which the unit had no work.
-     - passes: partial load at 38.7% of full-load standard-cell power at SS on route3 (run record 006).
+     - passes on route3: partial load at 38.7% of full-load standard-cell power at SS (run record 006);
+       not yet measured on route4 (run record 007).
        ``make gate-counters`` on the RTL over the 166,450-cycle window: root open 99.9%, stager 79.3%,
        back end 19.3%, no branch gate open for more than one cycle after its work ends
    * - DR8
@@ -165,8 +168,8 @@ First review
        (about 2,000 cells).
      - Skew script over registers and macro clock pins, hold slack at FF in
        sign-off timing.
-     - passes: SRAM clocks 14.3 to 21.7 ps early at SS on route3 (run record 006), hold +6.9 ps at FF in
-       sign-off timing
+     - passes: SRAM clocks 13.6 to 23.3 ps early at SS on route4 (run record 007), hold +7.8 ps at FF in
+       ``make reports``, and the sign-off slack check passed (run record 007)
    * - DR13
      - The kit's SRAM model ORs writes into the array and drives X when
        ``ce_in`` is low. A design that reuses held read data, or a BIST that
@@ -274,7 +277,8 @@ The fixed plan was reviewed again and six more cases were found.
        each on the first outline. The M9 straps and the IR feed points are
        laid out for it.
      - Sign-off IR at the bump pads, CI floorplan check
-     - passes: sign-off IR on route3, VDD 1.55% (9.8 mV), VSS 1.57% (9.9 mV) (run record 006); route1 had read 3.47% and 3.34%
+     - passes: sign-off IR on route3, VDD 1.55% (9.8 mV), VSS 1.57% (9.9 mV) (run record 006); route1 had read
+       3.47% and 3.34%; on route4 only the BIST run is measured (VDD 1.36%, VSS 1.37%)
 
 
 Closure review
@@ -303,7 +307,7 @@ pass and changed.
        most 10% above all scan flops divided over the 16 chains (1,067
        flops at 15,530). Chains stay within one domain.
      - Scan chain check of the placed and the final netlist
-     - passes on route3: longest chain 1,031 flops, mean 970.6
+     - passes on route3 and route4: longest chain 1,031 flops, mean 970.6
    * - DR16
      - Port budgets in some modes only. The limits gave stream and AXI
        ports budgets in func and bist and scan ports in shift only, while
@@ -314,7 +318,7 @@ pass and changed.
        AXI and scan ports have budgets in all three modes. The constraints
        already gave them.
      - Constraint items of the early and the whole sign-off run
-     - see the README's status
+     - passes: 34 sdc items in the early run on route4's placement (CI), and the sdc check in run signoff-2 of route4
    * - DR17
      - Die sized from the netlist. The floorplan derived the die from cell
        area at 54%, so any netlist change moved the outline.
@@ -323,4 +327,4 @@ pass and changed.
        49,730) and the floorplan takes it as given. Utilization is
        reported.
      - Die-area goal of the sign-off run, CI floorplan check
-     - see the README's status
+     - passes: CI floorplan check (315.36 x 157.68 um); the die-area goal waits for a whole run of route4 to end

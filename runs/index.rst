@@ -92,3 +92,13 @@ decided something are linked in the last column.
      - 0
      - 26,635 um2 with macros, 55.8%
      - 006 Third routed pass and the whole sign-off run
+   * - route4
+     - 95584a9
+     - finished, GDS, views; whole sign-off runs not ended
+     - +28.2
+     - 0
+     - +7.8
+     - none (31 edges over the derated capacity, all with free tracks)
+     - 0
+     - 26,521 um2 with macros, 56%
+     - 007 Closure, partial-load gate and release

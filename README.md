@@ -11,89 +11,123 @@ and an IEEE 1149.1 test port.
 ![Placed and routed layout](doc/layout.png)
 
 The picture, drawn by `flow/picture.tcl` (`make build/layout/final.png`, copied
-to `doc/layout.png`), shows the routed layout of run route3 (see
-`runs/index.rst`): the ten 256x128 macros stand along the south edge, stripe
-banks S0 to S5 and template banks T0 to T3 from west to east, and the 256x32
-offset store sits above the joint of S5 and T0.
+to `doc/layout.png`), shows the routed layout of run route4 on the frozen
+outline of 315.36 x 157.68 um: the ten 256x128 macros stand along the south
+edge, stripe banks S0 to S5 and template banks T0 to T3 from west to east, and
+the 256x32 offset store sits above the joint of S5 and T0.
 
 ## Targets and results
 
-Unless a row names another run, the figures come from run route3: the RTL of
-commit 7641ef7 (unchanged since) taken to GDS by the flow of commit 44a91d1,
-and the whole sign-off run on it at commit b07a3b8
-(`signoff run -j 12 signoff/owr.toml -D layout=build/backend/route3/final
---record`, record "006 Third routed pass and the whole sign-off run"). The
-idle and partial power runs were made at commit ef862bd on the same layout,
-whose inputs b07a3b8 leaves unchanged. The bench figures are from the same
-run, and the first cell counts from synthesis and placement
-at commit d2cc3a3 (records 001 and 002). SRAM power rests on the
-specification's estimates of 3.5 mW per 256x128 and 1.5 mW per 256x32 macro,
-because the kit's macros have a typical view only.
+The figures come from the route4 release build: a clean checkout of commit
+ab6e0a9 (the RTL of commit 95584a9), built to GDS and the hand-off views, with
+the own checks of `make signoff` and the power runs beside its whole sign-off
+run (run signoff-3 in run record "007 Closure, partial-load gate and
+release"). That whole run had not ended when this README was written, so
+sign-off figures that only it gives are named open below and the design is
+not signed off. The timing tables come from `make reports` on that build; the
+BIST power and the shift power and IR drop come from the power targets on the
+build of commit 2e2d04d, whose netlist, DEF and database are equal byte for
+byte. SRAM power rests on the specification's estimates of 3.5 mW per 256x128
+and 1.5 mW per 256x32 macro, because the kit's macros have a typical view
+only.
 
-| Target (from the requirements) | Measured | Source | Met |
+| Target (from the requirements) | Measured on route4 | Source | Met |
 |---|---|---|---|
-| clk 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | +35.6 ps worst slack in func, shift and bist | sign-off slack | yes |
-| hold at FF with 8 ps uncertainty | +6.9 ps worst slack | sign-off slack | yes |
-| skew within clk at most 80 ps | 25.9 ps (sign-off); 38.1 ps at SS and 21.7 ps at FF over registers and SRAM clock pins (own script) | sign-off clocks, skew script | yes |
-| SRAM clock pins at most 30 ps ahead of their registers | 14.3 to 21.7 ps at SS, 6.2 to 12.8 ps at FF | skew script | yes |
-| port budgets: stream 400 ps, AXI 550 ps, APB 4.5 ns, TAP 45% | met in every mode, port skew 10.7 ps; scan, stream and AXI ports carry delays in modes where the locked limits give none | sign-off clocks and sdc | yes, sdc items listed |
+| clk 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty, in func, shift and bist | +28.2 ps at func SS in `make reports` (flow extraction, one mode and corner a session); the sign-off slack check passed in every mode and corner in runs signoff-2 and signoff-3 | `make reports`, sign-off slack | yes |
+| hold at SS, TT and FF with 8 ps uncertainty | +7.8 ps at FF in `make reports`; the sign-off slack check passed (signoff-2, signoff-3) | `make reports`, sign-off slack | yes |
+| PCLK 100 MHz and TCK 25 MHz, asynchronous | every crossing synchronized and bounded to one clk period | sign-off crossings and exceptions | yes |
+| skew within clk at most 80 ps | 34.5 ps at SS and 28.6 ps at FF over registers and SRAM clock pins (own script, signoff-3); the sign-off clocks check passed in signoff-2 | sign-off clocks, skew script | yes |
+| SRAM clock pins at most 30 ps ahead of their registers (specification) | 13.6 to 23.3 ps at SS, 3.5 to 14.9 ps at FF | skew script | yes |
+| port budgets: stream 400 ps, AXI 550 ps, APB 4.5 ns, TAP 45%, scan 40%, in every mode | every port constrained and met in func, shift and bist in `make reports`; the sign-off sdc, constrained and clocks checks passed in signoff-2 | `make reports`, sign-off sdc, constrained and clocks | yes |
+| modes: functional, scan shift at 100 MHz, BIST at 1.0 GHz | three modes timed at SS, TT and FF, slack check passed (signoff-2, signoff-3) | sign-off slack | yes |
 | 8K60 throughput, 2.99 Gsamples/s | 3.914 Gsamples/s saturated, LANES = 4 | bench workload run | yes |
 | first stripe-buffer write within 6 cycles of a beat at an idle block | 5 edges in every wake | latency bench | yes |
-| about 50,000 placed cells, 11 SRAM macros | 75,963 placed cells (taps and end caps included, fill not), 11 macros | sign-off placement | size corrected, see record 001 |
-| outline 2:1 at 54% utilization | 315.36 x 157.68 um, 55.8% after routing | sign-off placement | yes (2:1), 2 points over after repair |
-| signals M1 to M7, M8 and M9 power | no signal wire above M7, no router violation | sign-off routing | yes |
-| static IR drop 2.4% per rail at full load (3% at 1.25x) | VDD 1.55% (9.8 mV), VSS 1.57% (9.9 mV) at the 36 bump points of each rail | sign-off ir | yes |
-| idle standard-cell power at most 15% of full load | 0.75 mW against 22.70 mW, 3.3% | sign-off power on three runs, ratio script | yes |
-| partial load at most 40% of full load | 8.77 mW against 22.70 mW, 38.7% | sign-off power on three runs, ratio script | yes |
+| about 50,000 placed standard cells (an estimate), 11 SRAM macros | 74,378 placed cells (taps and end caps included, fill not), 11 macros | own SLVT check on the routed DEF | size corrected in record 001 |
+| outline 2:1 at 54% utilization | 315.36 x 157.68 um (49,726 um2), frozen; 53.8% at placement, 56% after routing | floorplan check, die-area goal | yes |
+| stream on west, AXI4 on east, APB and TAP on north | 85 pins west, 221 east, 123 north, on M4 and M5 | floorplan check, views check | yes |
+| signals M1 to M7, M8 and M9 power | no signal wire above M7, no router violation | router's report; the sign-off routing check has not yet run on route4 (route3 passed) | open |
+| static IR drop 3% per rail at 1.25x full load, bumps at 50 um | not yet measured on route4 by the sign-off ir check (route3: VDD 1.55%, VSS 1.57%); route4 BIST VDD 1.36%, VSS 1.37% (`make power-bist`); shift VDD 0.81%, VSS 0.79% (own solver run) | sign-off ir, own solver | open |
+| idle standard-cell power at most 15% of full load | 0.735 mW at idle (sign-off power check, signoff-3); the full-load figure of route4 is not yet measured, so the ratio is open (route3: 3.3%) | sign-off power, ratio script | open |
+| partial load (4K60, 8-bit out, grain on) at most 40% of full load | not yet measured on route4 (route3: 8.77 mW, 38.7%) | sign-off power, ratio script | open |
 | at least 92% of flops behind clock gates | 92.7% (14,479 of 15,612) | own check on the routed netlist | yes |
 | no SRAM enable toggles while idle | no enable or clock of the 11 macros moves in 10,000 idle cycles | idle run on the routed netlist | yes |
-| SLVT at most 32% of cells | 0% of 75,963 cells, no SLVT flop or clock cell | own check on the routed DEF | yes |
-| scan: 16 chains, 14 on clk and 2 on pclk, within 10% | 16 whole chains of 552 to 1,031 flops; 128 bits shift through each on the routed netlist | scan chain check and shift bench | within 10%: no, listed |
-| BIST on all 11 macros through the test port | March C- passes; a stuck bit sets only its macro's fail bit | bench bist run on RTL, synthesized and routed netlists | yes |
-| DRC and LVS | LVS 7 of 7 items; DRC 3 of 3 items on 103 of 512 windows, 80,105 markers in 14 rules that stock blocks break too | sign-off drc and lvs | yes |
+| SLVT at most 32% of cells | 0% of 74,378 cells | own check on the routed DEF | yes |
+| scan: 16 chains within one domain, longest at most 10% above the mean | 14 clk chains of 1,030 to 1,031 and 2 pclk chains of 552 flops, mean 970.6; 128 bits shift through each | scan chain check and shift bench | yes |
+| BIST on all 11 macros through the test port | March C- passes on the final netlist; a stuck bit in the offset store reads as fail bit 13 alone | `make bist-tap`, bench bist run | yes |
+| DRC and LVS | LVS passed (signoff-3); DRC has not yet run on route4 (route3: passed on the windows the command draws) | sign-off drc and lvs | open |
 
 ## Status
 
-The design is **not signed off**: the whole sign-off run on route3 passes
-every check but one, which is listed. Its verdict line:
+**Not signed off.** No whole sign-off run of route4 has ended at this
+commit. Three were started from clean builds in this pass (run record 007):
+
+* signoff-1, `make signoff` at commit 2e2d04d, shared the machine with a
+  release run and CI and was stopped after its gatesim check failed: the
+  workload and partial runs on the routed netlist gave no verdict within the
+  command's time-out.
+* signoff-2, `make signoff` at commit ab6e0a9 (time-outs doubled), shared the
+  machine with a release run and was stopped after gatesim failed again, on
+  the routed netlist's workload run alone; the partial, idle and tiles runs
+  on that netlist passed.
+* signoff-3, `make signoff` at commit ab6e0a9 with nothing else running, was
+  still running at this commit; the first two of its workload runs on the
+  routed netlist stopped after about 40 minutes with empty logs.
+
+The checks that had passed in signoff-3 when this commit was made:
 
 ```
-SIGNOFF OPEN owr (not signed off): 27 passed; open: sdc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+PASS  lock         2 of 2 items passed, 0 s
+N/A   frozen       the configuration freezes nothing
+N/A   rebuilt      no [[rebuilt]] view is listed
+PASS  size         2 of 2 items passed, 68 s
+PASS  design       14 of 14 items passed, 100 s
+PASS  structure    7 of 7 items passed, 104 s
+N/A   antenna      the kit has no antenna rules
+PASS  bench        17 of 17 items passed, 211 s
+PASS  coverage     3 of 3 items passed, 314 s
+PASS  crossings    11 of 11 items passed, 356 s
+PASS  equiv        6 of 6 items passed, 461 s
+PASS  grid         7 of 7 items passed, 552 s
+PASS  placement    4 of 4 items passed, 902 s
+PASS  lvs          7 of 7 items passed, 1008 s
+PASS  rtl          7 of 7 items passed, 3318 s
+PASS  electrical   19 of 19 items passed, 3615 s
+PASS  parasitics   3 of 3 items passed, 3617 s
+PASS  slack        63 of 63 items passed, 3629 s
+PASS  corners      14 of 14 items passed, 3629 s
 ```
 
-Closed in that run: timing in func, shift and bist at SS, TT and FF; clocks
-and port skew; electrical; exceptions and constraints; placement, grid,
-macros, routing, power and IR; DRC and LVS; the bench, coverage, mutants and
-gate simulation of every bench run on the synthesized and routed netlists;
-equivalence, structure and crossings; and every own check but the chain
-balance. The record check was not applicable because the run wrote its 16
-main figures to `runs/signoff.csv` (`--record`); the file is committed, so
-that later runs are held within 2% of them. The same run at commit ef862bd,
-before the file existed, stopped its record check with an error. Open:
+signoff-2 had also passed clocks, sdc, constrained, exceptions and macros.
+Every own check passed beside signoff-3: skew, scan chains and shift,
+four-state reset on the netlist, gated flops, SLVT share, SRAM enables at
+idle, the gate monitors, and BIST and TAP on the netlist. The power ratio
+check waits for the full-load figure of the whole run. `signoff/pending`
+lists the gate simulation of the routed netlist, which fails.
 
-* sdc (open, listed in `signoff/pending`): the locked limits give the scan
-  ports a budget in shift mode only, and the stream and AXI ports in func and
-  bist only, while the constrained check needs a delay on every port in every
-  mode. The constraints keep a delay on every port in every mode, and the six
-  items stand until the limits give those ports budgets in every mode.
-* Scan chain balance (own check, listed as scan_chain_balance): 14,442 clk
-  flops on 14 chains and 1,104 pclk flops on 2 give chains of 552 to 1,031
-  flops, outside the plan's 10%.
-* Four mutants of the full draw survive the bench (the mutants check passes at
-  26 of 30): `u_clkrst.bist_active` stuck at 0 in the back-end gate's enable,
-  the pclk reset synchronizer's first stage never reset, a bit of the reset
-  value of a clk-side synchronizer's first stage inverted, and
-  `u_scale_prep.present` stuck at 1. The bench lacks the tests that would
-  catch them: BIST with the back end idle and its gate observed, the release
-  latency of each reset synchronizer counted in edges, and film grain
-  parameters with non-zero entries beyond the last scaling point. None has
-  been written yet.
-* DRC ran on 103 of the die's 512 windows of 10 um, the sample that the
-  sign-off command draws; the other 409 windows were not checked. The SRAMs
-  are black boxes, since the kit draws no macro layout.
-* The partial-load share (38.7% against 40%) has little margin, and the
-  branch gates' open-cycle counters that the design review asks for are not
-  in the bench.
+Open and not checked:
+
+* Release 1.0 is not made. `make release`, the release run against the
+  record, has not been run to its end on route4 (two were started beside
+  whole runs and stopped to leave those the machine), so no
+  commit is tagged v1.0 yet.
+* Mutants: the sign-off mutant check has not yet run on route4. Of the
+  route3 draw's four survivors, the resets run now catches two, and the
+  monitor `make bist-gate` catches the back-end gate's `bist_active` term,
+  which no port shows. `u_scale_prep.present` stuck at 1 changes no output,
+  because a lane reads a segment's slope only below the last scaling point,
+  so no test can catch it.
+* DRC has not run on route4. On route3 it ran on the 103 of 512 windows
+  that the sign-off command draws, not on the whole die, and the SRAMs are black boxes, since the kit draws
+  no macro layout. Their timing views are typical only, so SRAM paths at SS
+  and FF and every SRAM power figure are estimates.
+* Shift power and the shift IR drop come from own runs, because the sign-off
+  command takes activity only from a bench run, and the BIST power run uses
+  a copy of the configuration with a fixed window (`doc/power.rst`).
+* Partial-load power on route4 is not yet set against a full-load figure
+  of route4 (route3 had 1.3 points of margin). The frame copy
+  (207 flops), the template banks' write-data registers (512 flops) and the
+  pclk register file still clock without a gate of their own, for about
+  0.9 mW at partial load (`doc/power.rst`).
 
 ## Using the repository
 
@@ -106,12 +140,17 @@ what it needs.
 | Command | What it does |
 |---|---|
 | `make ci` | bench on the RTL, synthesis, layout through detailed placement, equivalence of the placed netlist with the RTL, the early sign-off checks, the floorplan and scan check, the own checks' bad inputs, the four-state reset bench and the first-write latency bench |
-| `make signoff` | every stage to GDS and the hand-off views, then the whole sign-off run and the project's own checks: skew, scan chains, scan shift, four-state reset on the netlist, gated flops, SLVT share, SRAM enables at idle, and idle and partial power |
-| `make power`, `make sram-idle`, `make skew`, `make scan-shift` | one of those own checks on the routed layout (see `tests/README.rst`) |
-| `make synth`, `make place`, `make cts`, `make route`, `make final`, `make gds`, `make views` | one stage and those before it; a stage is redone only when the content of its inputs changes |
+| `make signoff` | every stage to GDS and the hand-off views, then the whole sign-off run with `--record`, and beside it the idle and partial power runs and the own checks (skew, scan chains, scan shift, four-state reset on the netlist, gated flops, SLVT share, SRAM enables at idle, gate monitors, BIST and TAP on the netlist, power ratio); it passes only on SIGNOFF PASS with every own check passing. |
+| `make release` | the release run: the whole sign-off run again with the release bars, against the committed record; it writes no record |
+| `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner and the SDC of each mode, in `build/layout/views`, checked against each other |
+| `make reports` | timing of func, shift and bist at SS, TT and FF with the tables of `doc/handoff.rst` and the worst paths |
+| `make power-bist power-shift power-report ir-report power-doc` | power and IR drop by mode, class and unit for `doc/power.rst` |
+| `make bist-tap`, `make power`, `make sram-idle`, `make skew`, `make scan-shift`, `make gate-counters`, `make bist-gate` | one of the own checks (see `tests/README.rst`) |
+| `make synth`, `make place`, `make cts`, `make route`, `make final`, `make gds` | one stage and those before it; a stage is redone only when the content of its inputs changes |
 
 Build outputs go to `build/`, which you may link to a folder elsewhere. The
 documents are in `doc/`: the specification, the interface (ports, registers
-and the outcome wherever two requests meet), the design review and the
-integration notes. `runs/` holds the table of layout runs and a record of each
-run that decided something.
+and the outcome wherever two requests meet), the design review, the
+integration notes, the hand-off timing and the power and IR report. `runs/`
+holds the table of layout runs and a record of each run that decided
+something.
