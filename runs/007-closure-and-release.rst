@@ -180,6 +180,14 @@ is to run that simulation alone from the command's own ``.cmd`` file, time
 it, and compare it with route3's netlist, which differs by the grain copy's
 clock gate and its 631 flops. The pending list holds the row until then.
 
+The mutant check runs on the RTL and the bench, not on the layout. In
+``make bench`` of CI at commit 0eaefb6 it caught 28 of 30 in its main draw
+(93.3%) and 19 of 20 in its control draw (95%). The survivors are the
+back-end gate's ``bist_active`` term (caught by ``make bist-gate``),
+``u_scale_prep.present`` stuck at 1 (no output changes), and, in the control
+draw, the case match of plane 2 in ``u_scale_prep`` stuck at 1, which no
+bench run shows yet: a test for it is still missing.
+
 The BIST power and IR run (``make power-bist``, at commit 2e2d04d on the same
 layout) passed: 76.195 mW in all, of which 62.773 mW SRAM estimate, so
 13.42 mW of standard cells, and IR drop VDD 1.36% (8.58 mV, at stripe bank

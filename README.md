@@ -110,12 +110,17 @@ Open and not checked:
   record, has not been run to its end on route4 (two were started beside
   whole runs and stopped to leave those the machine), so no
   commit is tagged v1.0 yet.
-* Mutants: the sign-off mutant check has not yet run on route4. Of the
-  route3 draw's four survivors, the resets run now catches two, and the
-  monitor `make bist-gate` catches the back-end gate's `bist_active` term,
-  which no port shows. `u_scale_prep.present` stuck at 1 changes no output,
-  because a lane reads a segment's slope only below the last scaling point,
-  so no test can catch it.
+* Mutants: the sign-off mutant check on the RTL and bench of this commit (run
+  by `make bench` in CI at commit 0eaefb6) catches 28 of 30 in its main draw
+  (93.3%, at least 85% needed) and 19 of 20 in its control draw (95%). The
+  main draw's survivors are the back-end gate's `bist_active` term, which no
+  port shows and which the monitor `make bist-gate` catches, and
+  `u_scale_prep.present` stuck at 1, which changes no output because a lane
+  reads a segment's slope only below the last scaling point. The control
+  draw's survivor is the case match of plane 2 in `u_scale_prep` stuck at 1,
+  so that luma and Cb slopes are also written to the Cr table; no bench run
+  shows it yet, and a test for it is still to be written. Of the route3
+  draw's four survivors, the resets run now catches two.
 * DRC has not run on route4. On route3 it ran on the 103 of 512 windows
   that the sign-off command draws, not on the whole die, and the SRAMs are black boxes, since the kit draws
   no macro layout. Their timing views are typical only, so SRAM paths at SS
