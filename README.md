@@ -118,8 +118,9 @@ Open and not checked:
   `u_scale_prep.present` stuck at 1, which changes no output because a lane
   reads a segment's slope only below the last scaling point. The control
   draw's survivor is the case match of plane 2 in `u_scale_prep` stuck at 1,
-  so that luma and Cb slopes are also written to the Cr table; no bench run
-  shows it yet, and a test for it is still to be written. Of the route3
+  so that a luma slope goes to the Cr table and the luma table keeps its old
+  slopes; no bench run shows it yet, and a test for it is still to be
+  written. Of the route3
   draw's four survivors, the resets run now catches two.
 * DRC has not run on route4. On route3 it ran on the 103 of 512 windows
   that the sign-off command draws, not on the whole die, and the SRAMs are black boxes, since the kit draws
