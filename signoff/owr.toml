@@ -3,8 +3,8 @@
 include = "signoff/owr.limits.toml"
 design = "design.json"
 # Every tool's time-out doubled: the gate simulation of the workload run on the routed netlist of 74,378 cells
-# ran past its 20-minute time-out when other runs shared the machine with the whole run, and it has not ended
-# within the doubled time-out either (the gatesim row of the pending list).
+# ran past its 20-minute time-out when other runs shared the machine with the whole run. The gate simulation's
+# time-out still read 20 minutes with it (the gatesim row of the pending list).
 patience = 2
 
 # The routed layout by default; -D layout=build/layout/5_place judges the placed one where no routing is needed
