@@ -92,7 +92,7 @@ First review
        period less that latency.
      - Sign-off timing (clocks, port skew) at SS and FF, and the skew script
        after the clock tree.
-     - passes: sign-off clocks check (skew and port skew) of route4 in run signoff-2 (run record 007), and
+     - passes: sign-off clocks check (skew and port skew) of route4 in runs signoff-2 and signoff-3 (run record 007), and
        skew 25.9 ps, port skew 10.7 ps in sign-off timing of route3; 34.5 ps at SS over
        registers and SRAM clock pins by the skew script
    * - DR6
@@ -318,7 +318,7 @@ pass and changed.
        AXI and scan ports have budgets in all three modes. The constraints
        already gave them.
      - Constraint items of the early and the whole sign-off run
-     - passes: 34 sdc items in the early run on route4's placement (CI), and the sdc check in run signoff-2 of route4
+     - passes: 34 sdc items in the early run on route4's placement (CI), and the sdc check in runs signoff-2 and signoff-3 of route4
    * - DR17
      - Die sized from the netlist. The floorplan derived the die from cell
        area at 54%, so any netlist change moved the outline.

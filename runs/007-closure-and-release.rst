@@ -159,26 +159,29 @@ for byte; only the GDS header's date differs.
        timed out; partial, idle and tiles passed on that netlist. Stopped.
    * - signoff-3
      - ab6e0a9, 10
-     - nothing but its own checks and power runs
-     - running at this commit; the first two of its workload runs on the
-       routed netlist stopped after about 40 minutes at a full core each,
-       with empty logs
+     - its own checks and power runs; an own IR run and CI for part of it
+     - gatesim FAIL, 15 of 24 items: the routed netlist's workload run passed
+       from seed2 and gave no verdict within 20 minutes from seed1, seed3 and
+       all ones. Stopped after mutants, before power, ir, levels, goals,
+       faults and record.
 
-Checks that passed, in signoff-3 unless named: lock, size, design,
-structure, bench, coverage, crossings, equiv, grid, placement, lvs, rtl,
-electrical, parasitics, slack, corners; and in signoff-2 also
-clocks, sdc, constrained, exceptions and macros. antenna, frozen and rebuilt
-had nothing to judge. The synthesized netlist's gate simulation passed its
-runs in signoff-2.
+Checks that passed in signoff-3: lock, size, design, structure, bench,
+coverage, crossings, equiv, grid, placement, lvs, rtl, electrical,
+parasitics, slack (63 items), corners, macros, routing, exceptions, clocks,
+constrained, sdc (34 items), drc (103 of 512 windows; 78,839 markers in 15
+rules that stock blocks break too, not judged) and mutants. antenna, frozen
+and rebuilt had nothing to judge.
 
-The first whole run failed because of the load beside it, and its message
-read 20 minutes. The configuration then doubled every time-out
-(``patience = 2``), but the routed netlist's workload run still gave no
-verdict, also with the machine to itself, while route3's routed netlist had
-passed all twelve runs, in a whole run of 84 minutes. The cause is not found. The next step
-is to run that simulation alone from the command's own ``.cmd`` file, time
-it, and compare it with route3's netlist, which differs by the grain copy's
-clock gate and its 631 flops. The pending list holds the row until then.
+The first whole run failed under the load beside it, and the configuration
+then set ``patience = 2``. The gate simulation's time-out still read
+20 minutes with it, and in the third run, with no other whole run beside it,
+three of the four starts of the routed netlist's workload run gave no verdict
+within that time, while route3's routed netlist had passed all twelve runs in
+a whole run of 84 minutes. One start (seed2) passed, so the run ends, but
+near the limit. The bench's workload run is far longer than the 40 seconds
+that the command asks of all runs together. The fix still to make is a
+shorter frame for the gate simulation, or a workload run split in parts; the
+pending list holds the row until then.
 
 The mutant check runs on the RTL and the bench, not on the layout. In
 ``make bench`` of CI at commit 0eaefb6 it caught 28 of 30 in its main draw

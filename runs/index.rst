@@ -94,7 +94,7 @@ decided something are linked in the last column.
      - 006 Third routed pass and the whole sign-off run
    * - route4
      - 95584a9
-     - finished, GDS, views; whole sign-off runs not ended
+     - finished, GDS, views; whole runs failed gatesim
      - +28.2
      - 0
      - +7.8
