@@ -1429,7 +1429,7 @@ module owr_tb;
 
   // Runs
 
-  // 8K-wide frames: a saturated phase for throughput, then a paced phase for power
+  // An 8K-wide frame at the saturated rate for throughput, then a 4K-wide frame paced at 8K60 for power
   task automatic test_workload();
     plan_t p;
     owr_frame frame;
@@ -1465,8 +1465,13 @@ module owr_tb;
     wait_done("saturated", 4000.0);
     memory.check_frame(frame, "saturated");
 
-    // paced at 8K60
+    // Pace a 3840-wide frame at the 8K60 rate. The rate, not the width, sets the load, and a half-width
+    // frame keeps the routed netlist's simulation of this run within the gate-simulation time-out.
+    p = owr_stimulus::plan(3840, 64, 1'b1, FORMAT_P010);
     frame = stimulus.make_frame(p);
+    bounds_x = '{0, 15, 30, 45, 60};
+    tile_order(frame, bounds_x, bounds_y, order);
+    last = order.size() * BEATS_PER_SB - 1;
     memory.clear();
     program_frame(frame);
     start_frame("paced");
