@@ -2,10 +2,10 @@
 
 include = "signoff/owr.limits.toml"
 design = "design.json"
-# Every tool's time-out doubled: the gate simulation of the workload run on the routed netlist of 74,378 cells
-# ran past its 20-minute time-out when other runs shared the machine with the whole run. The gate simulation's
-# time-out still read 20 minutes with it (the gatesim row of the pending list).
-patience = 2
+# Every tool's time-out four times over. With 12 jobs and the own checks beside it, the routed netlist of 74,378
+# cells simulates at 180 to 230 ns a second, so the workload run's 430 us take 31 to 40 minutes, at or past the
+# doubled 40-minute time-out.
+patience = 4
 
 # The routed layout by default; -D layout=build/layout/5_place judges the placed one where no routing is needed
 [vars]
