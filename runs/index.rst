@@ -94,7 +94,7 @@ decided something are linked in the last column.
      - 006 Third routed pass and the whole sign-off run
    * - route4
      - 95584a9
-     - finished, GDS, views; whole runs failed gatesim
+     - finished, GDS, views; whole runs at ab6e0a9 failed gatesim
      - +28.2
      - 0
      - +7.8
@@ -102,3 +102,13 @@ decided something are linked in the last column.
      - 0
      - 26,521 um2 with macros, 56%
      - 007 Closure, partial-load gate and release
+   * - signoff-4
+     - 95584a9 (bench and configuration of eff4b04)
+     - route4 rebuilt from a clean checkout, whole run SIGNOFF PASS
+     - +34.7 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - none (route4's routing)
+     - 0
+     - 26,335 um2 with macros, 55.6%
+     - 008 Sign-off and release
