@@ -62,7 +62,7 @@ with a single model, so the three files are identical and the corners differ
 in their cells only. No wire is slower at SS or faster at FF than at TT.
 
 You can compare two extractions net by net with
-``scripts/report_spef_compare.py``. In the route4 release build, the SS file
+``scripts/report_spef_compare.py``. In the route4 build of commit ab6e0a9, the SS file
 from ``make spef`` has the same capacitance on every net as the flow's own
 ``final.spef``, which is extracted in the finishing session, and the same
 resistance on all but 41 of its 77,886 nets. Of those, ``_003072_`` differs
@@ -71,7 +71,7 @@ the cause was not looked into. The sign-off command extracts the same layout
 with OpenROAD's own extractor and finds less capacitance, most of all on short
 nets.
 
-.. table:: Net capacitance of route4 at SS, from scripts/report_spef_compare.py on the files of the route4 release build
+.. table:: Net capacitance of route4 at SS, from scripts/report_spef_compare.py on the files of the route4 build of commit ab6e0a9
 
    +-----------------------------+-------------------+-------------------+----------------------+
    | Net                         | Flow final.spef   | final_SS.spef     | Sign-off SS.spef     |
@@ -130,10 +130,10 @@ the table script fails on a summary with a missing or unparsed figure.
 Results
 =======
 
-The tables below are from route4, make reports at commit ab6e0a9, run in the
-route4 release build (a clean checkout of that commit, which make signoff and
-make release judged) on its final database with the parasitics of
-``make spef``. Slack is in ps. The port
+The tables below are from route4, make reports at commit ab6e0a9, run in a
+clean checkout of that commit on its final database with the parasitics of
+``make spef``. That database is equal byte for byte to the one that
+``make signoff`` built and signed off at commit eff4b04. Slack is in ps. The port
 columns give the worst slack of all paths from inputs and of all paths to
 outputs, late and early, and a port budget is met when all four are positive.
 Removal shows no path, because every asynchronous reset pin is driven from
@@ -195,10 +195,31 @@ differ by up to 6.6 ps, and their setup at TT and FF, which the input
 Comparison with the sign-off command
 ====================================
 
-No whole sign-off run of route4 has ended yet. The run record "007 Closure,
-partial-load gate and release" in ``runs/`` lists the checks that passed in
-the runs that were started, the slack check among them in every mode and
-corner.
+The whole sign-off run of route4, signoff-4 (``make signoff`` at commit
+eff4b04, run record "008 Sign-off and release"), passed its slack check in
+every mode and corner with the command's own extraction. Its layout is the
+one of the tables above, equal byte for byte. The release run repeats the
+sign-off checks but not ``make reports``.
+
+.. list-table:: Slack in ps on route4
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Sign-off run signoff-4
+     - ``make reports``
+   * - func SS setup
+     - +34.7
+     - +28.2
+   * - func SS hold
+     - +13.9
+     - +14.6
+   * - shift SS setup
+     - +467.1
+     - +456.2
+   * - hold, worst (FF)
+     - +6.0
+     - +7.8
 
 The reports above differ from the sign-off run by the extraction alone. This
 was shown on route3 and was not repeated on route4. The whole sign-off run of

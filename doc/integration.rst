@@ -11,16 +11,15 @@ rules are in the interface specification (Adare-OWR interface), and the
 budgets behind the numbers below are derived in the Adare-OWR output writer
 specification.
 
-Unless a figure names another run, it comes from the routed layout route4,
-built from a clean checkout of commit ab6e0a9 (the RTL of commit 95584a9) and
-checked there by the own checks of ``make signoff`` (called the route4
-release build below). The views, the BIST and TAP runs, the scan chains and
-the idle power are from that build, and the BIST power from
-``make power-bist`` on the same layout built at commit 2e2d04d. No whole
-sign-off run of route4 has ended yet, so full-load power and IR figures are
-route3's, and the design is not signed off: the run record "007 Closure,
-partial-load gate and release" in ``runs/`` says why.
-
+Unless a figure names another run, it comes from the routed layout route4
+(the RTL of commit 95584a9). The views, the BIST and TAP runs and the scan
+chains come from a clean checkout of commit ab6e0a9 (called the route4
+hand-off build below), and the BIST power from ``make power-bist`` on the
+same layout built at commit 2e2d04d. The power and IR figures of full load,
+partial load and idle come from run signoff-4, ``make signoff`` on a clean
+checkout of commit eff4b04, which ended with SIGNOFF PASS (run record "008
+Sign-off and release" in ``runs/``). The layout, netlist and parasitics are
+equal byte for byte in all these builds.
 
 Pins
 ====
@@ -60,7 +59,7 @@ east edges and on M5 on the north edge. The south edge has no pins.
 
 Your wires may use M1 to M7 up to the pins, because the block routes signals
 on M1 to M7 alone. M8 and M9 carry the block's power grid. The route4
-release build read these sides and layers back from the LEF
+hand-off build read these sides and layers back from the LEF
 (``make views``).
 
 
@@ -94,7 +93,7 @@ Each clock has its own tree inside the block. The Liberty views carry the
 insertion delay from the ``clk`` pin to the registers, so chip timing that
 uses them sees the tree. At zero input slew and a rising clock it is 390 to
 445 ps at SS, 288 to 332 ps at TT and 228 to 268 ps at FF (route4
-release build, ``make views``).
+hand-off build, ``make views``).
 
 ``rst_n`` and ``presetn`` can be asserted without a clock. Because the resets
 inside are synchronous, a reset takes effect only while its clock runs, and
@@ -273,9 +272,9 @@ test again with bit 5 of word 200 of one macro's model stuck at 1
 (``BIST_STUCK``, the offset store by default). The last run passes only when
 every BIST result of the bench reads exactly that macro's fail bit and done.
 Each bench run of the BIST test makes 11 BIST runs (at an idle block, beside a
-waiting frame and beside START at eight delays). In the route4 release
+waiting frame and beside START at eight delays). In the route4 hand-off
 build, ``make bist-tap`` gave the first three rows below. The T2 row is from
-route3, because the release build plants the fault in the offset store
+route3, because the hand-off build plants the fault in the offset store
 only.
 
 .. list-table::
@@ -360,10 +359,10 @@ states of activity.
      - Standard-cell power at SS
    * - Full load
      - 8K60 10-bit, grain on all planes, AXI never stalled
-     - 22.70 mW (route3; not yet measured on route4)
+     - 21.20 mW
    * - Partial load
      - 4K60 8-bit out, grain on
-     - not yet measured on route4 (8.77 mW on route3)
+     - 7.72 mW
    * - Idle
      - clk running, root gate closed, no traffic
      - 0.735 mW
@@ -374,10 +373,10 @@ states of activity.
      - every clock gate forced open while ``rst_n`` is asserted
      - not measured
 
-The idle figure comes from the sign-off power check on route4 in the release
-build (``make power-runs``), the partial and full-load figures from route3's
-whole sign-off run, and the BIST figure from ``make power-bist`` on the same
-layout, over the first BIST pass. At idle no macro enable or clock pin toggles
+The full-load figure comes from the sign-off power check of run signoff-4,
+the partial and idle figures from the power runs beside it
+(``make power-runs``), and the BIST figure from ``make power-bist`` on the
+same layout, over the first BIST pass. At idle no macro enable or clock pin toggles
 (route4, ``make sram-idle``), and the macros draw only leakage.
 
 SRAM power is an estimate, because the kit's macros have no power view. The
@@ -416,10 +415,9 @@ If the chip's array falls elsewhere on the block, its M9 straps must be moved
 to the real bump columns and the IR analysis repeated.
 
 The block's static drop limit is 2.4% per rail at full load (3% at 1.25 times
-full-load power), or 15 mV at 0.63 V, measured from its bump pads. Route3
-reached 9.8 mV on VDD and 9.9 mV on VSS in its whole sign-off run; no whole
-run of route4 has ended yet (run record 007), and its BIST run reached
-8.58 mV on VDD and 8.66 mV on VSS. The drop in the package and above the pads adds to it
+full-load power), or 15 mV at 0.63 V, measured from its bump pads. Route4
+reached 11.5 mV (1.83%) on VDD and 10.2 mV (1.62%) on VSS at full load in run
+signoff-4, and 8.58 mV on VDD and 8.66 mV on VSS in its BIST run. The drop in the package and above the pads adds to it
 and must come out of the chip's own share.
 
 
@@ -430,7 +428,7 @@ Hand-off views
 (``LAYOUT``, ``build/layout`` by default) and gathers them in
 ``$(LAYOUT)/views/``. It then checks them against each other and writes
 ``check.log`` there. On route3, run alone, it took 1.8 minutes, the extraction
-of the three SPEF files included. The release build ran it beside other
+of the three SPEF files included. The hand-off build ran it beside other
 jobs, so its time is not given.
 
 .. list-table::
@@ -482,7 +480,7 @@ the LEF and the three Liberty views must have the same 429 ports with the same
 directions. The clock-to-output of every output must fall from SS to TT to FF,
 and each SDC must set its mode's clk period and ``scan_en``. The arcs it
 compares, at the smallest input slew and load of each table, late values, in
-the route4 release build:
+the route4 hand-off build:
 
 .. list-table::
    :header-rows: 1
@@ -506,6 +504,6 @@ the route4 release build:
      - 211 of 211
 
 Both arcs include the block's clock tree, which is why the setup is negative.
-The route4 release build extracted each corner's SPEF with ``make spef``
+The route4 hand-off build extracted each corner's SPEF with ``make spef``
 first. The three files came out alike, because the kit has one set of wire
 values, so the corners differ in cell delays alone.
