@@ -32,7 +32,8 @@ window in which the mode is in its steady state.
 =========  ==============================================================
 Mode       Activity
 =========  ==============================================================
-full       testbench run ``test=workload``, over the paced 8K60 frame
+full       testbench run ``test=workload``, over its paced frame (3840 x 64,
+           offered at the 8K60 rate)
 partial    testbench run ``test=partial`` (4K60, 8-bit out, grain on)
 idle       testbench run ``test=idle``, 10 us with parameters loaded and
            no traffic
@@ -86,8 +87,9 @@ router generated are given the unit of the named cells and nets around them.
 A clock-tree cell goes to a unit when at least 90% of the registers below it
 are in that unit, and otherwise to the row ``clock tree, several units``.
 Cells that cannot be attributed in this way are listed as ``unattributed``
-(1,336 cells and under 0.07 mW in every mode, most of them hold buffers that
-repair inserted on nets with no named neighbour).
+(1,300 cells on route4, most of them hold buffers that repair inserted on
+nets with no named neighbour). They draw under 0.07 mW in every mode but
+BIST, where they draw 0.57 mW.
 
 ``scripts/power_gates.py`` lists every clock gate with the registers whose
 nearest gate it is, the share of clock edges that it lets through, the data
@@ -101,7 +103,8 @@ Partial-load margin
 
 At partial load the root gate stays open (the stager always holds part of a
 superblock) and the back-end gate is open on about 19% of the cycles, as the
-specification's Power section expects. On route3 the margin was 1.3 points,
+specification's Power section expects. On route4 the margin is 3.6 points
+(run signoff-4). On route3 it was 1.3 points,
 because 1,515 flip-flops sat directly on the root branch ``clk_g`` without a
 gate of their own while most of them held still:
 
@@ -122,11 +125,13 @@ edge, and the leaf buffers that served only ``u_frame`` added 0.45 mW.
 
 The grain copy, the largest group, now has its own ``owr_icg`` enabled by
 ``frame_start`` (route4). Synthesis had left its enable ungated because it
-qualifies the command crossing's data. The frame copy and the template banks'
+qualifies the command crossing's data. At partial load ``u_frame`` dropped
+from 1.367 mW on route3 (run record 006) to 0.389 mW on route4 (unit table
+below). The frame copy and the template banks'
 ``wdata_q`` are left as they are. The frame copy is read by the stager before
 the first start and has a reset, and ``wdata_q`` would need an enable on the
-write alone in every SRAM wrapper. Both would take a new layout pass, for
-about 0.7 mW more at partial load.
+write alone in every SRAM wrapper. Both would take a new layout pass, to save
+about 0.7 mW at partial load (route3 figures).
 
 The pclk register file (``u_regs``) has no gate either, although the
 specification gates it by its write enable. Its 1,064 flops on pclk cost
@@ -152,10 +157,11 @@ stage of the flow (0.336 and 0.356 ohm per square). The sign-off command
 gives M8 and M9 the M7 value (0.401 ohm per square). To compare the two
 methods, the own run is also made on the full-load power, and both results
 are listed. On full load the own run finds the worst point of each rail at
-the same place as the sign-off check (``clkbuf_0__018384_`` for VDD and the
-offset unit's SRAM for VSS), with 1.46% against 1.55% on VDD and 1.50% against
-1.57% on VSS. The own method reads about 6% low, so the shift drop of 0.81%
-would be about 0.86% by the sign-off method, well inside 2.4%.
+the same place as the sign-off check (``clkbuf_0__017696_`` for VDD and
+``clkbuf_0__018348_`` for VSS, both in the clock tree near the middle of the
+die), with 1.74% against 1.83% on VDD and 1.52% against 1.62% on VSS
+(route4, run signoff-4). The own method reads 5 to 6% low, so the shift drop
+of 0.81% would be about 0.86% by the sign-off method, well inside 2.4%.
 
 The SRAM estimate table gives each macro's Liberty figure in every mode and
 the estimate that is added to it. The Liberty figure falls with the clock
@@ -197,11 +203,11 @@ Power by mode
 =======  ==================  ==============  ==========  ============  ===================  ==================
 Mode     Clock network (mW)  Registers (mW)  Logic (mW)  Leakage (mW)  Standard cells (mW)  SRAM estimate (mW)
 =======  ==================  ==============  ==========  ============  ===================  ==================
-full     10.532              7.386           4.426       0.351         22.695               67.816
-partial  4.359               2.993           1.024       0.397         8.772                67.579
-idle     0.157               0.128           0.000       0.464         0.749                37.918
-bist     6.568               3.863           3.574       0.410         14.415               62.784
-shift    2.251               2.711           1.638       0.276         6.877                40.891
+full     9.707               6.730           4.404       0.353         21.195               67.799
+partial  3.920               2.378           1.024       0.395         7.717                67.578
+idle     0.145               0.128           0.000       0.461         0.735                37.918
+bist     6.011               3.391           3.610       0.409         13.422               62.773
+shift    2.195               2.703           1.560       0.281         6.738                40.891
 =======  ==================  ==============  ==========  ============  ===================  ==================
 
 Standard-cell power against full load
@@ -210,8 +216,8 @@ Standard-cell power against full load
 =======  ===================  ==================  =====  ===========  ======
 Mode     Standard cells (mW)  Share of full load  Limit  Margin       Target
 =======  ===================  ==================  =====  ===========  ======
-idle     0.749                3.3%                15%    11.7 points  met
-partial  8.772                38.7%               40%    1.3 points   met
+idle     0.735                3.5%                15%    11.5 points  met
+partial  7.717                36.4%               40%    3.6 points   met
 =======  ===================  ==================  =====  ===========  ======
 
 Standard-cell power by unit
@@ -220,27 +226,27 @@ Standard-cell power by unit
 =========================  =========  ============  =========  =========  ==========
 Unit                       full (mW)  partial (mW)  idle (mW)  bist (mW)  shift (mW)
 =========================  =========  ============  =========  =========  ==========
-u_tmpl                     3.302      1.535         0.082      3.675      1.076
-u_packer                   3.187      0.807         0.077      1.721      1.237
-g_lane[0].u_lane           2.498      0.650         0.036      0.190      0.462
-g_lane[1].u_lane           1.952      0.492         0.031      0.190      0.351
-clock tree, several units  1.738      0.809         0.083      1.699      0.223
-g_lane[3].u_lane           1.715      0.430         0.024      0.076      0.296
-g_lane[2].u_lane           1.712      0.442         0.025      0.132      0.311
-u_frame                    1.625      1.367         0.026      1.049      0.445
-u_stripe_buf               1.513      0.779         0.027      3.444      0.466
-u_raster_rd                1.297      0.331         0.032      0.426      0.532
-u_axi_wr                   0.676      0.148         0.024      0.268      0.347
-u_stager                   0.610      0.272         0.008      0.053      0.118
-u_scale_prep               0.307      0.267         0.021      0.206      0.334
-u_regs                     0.167      0.163         0.162      0.226      0.363
-u_offset                   0.116      0.108         0.009      0.221      0.163
-ports                      0.075      0.024         0.008      0.009      0.042
-unattributed               0.069      0.013         0.002      0.630      0.065
-u_mbist                    0.058      0.056         0.001      0.125      0.022
-u_clkrst                   0.045      0.047         0.042      0.042      0.006
-u_cdc                      0.028      0.027         0.020      0.027      0.012
-u_tap                      0.006      0.006         0.006      0.006      0.006
+u_tmpl                     3.464      1.590         0.094      3.972      1.074
+u_packer                   3.202      0.812         0.077      1.687      1.245
+g_lane[0].u_lane           2.371      0.622         0.036      0.134      0.451
+g_lane[1].u_lane           1.842      0.465         0.027      0.107      0.322
+g_lane[3].u_lane           1.732      0.436         0.025      0.079      0.304
+g_lane[2].u_lane           1.614      0.421         0.023      0.076      0.282
+u_stripe_buf               1.502      0.781         0.027      3.419      0.473
+clock tree, several units  1.475      0.677         0.090      1.457      0.189
+u_raster_rd                1.196      0.309         0.030      0.424      0.515
+u_axi_wr                   0.644      0.141         0.025      0.244      0.344
+u_frame                    0.585      0.389         0.022      0.272      0.418
+u_stager                   0.581      0.249         0.007      0.016      0.115
+u_scale_prep               0.353      0.306         0.021      0.236      0.336
+u_offset                   0.199      0.195         0.011      0.313      0.199
+u_regs                     0.159      0.157         0.157      0.205      0.320
+ports                      0.083      0.025         0.008      0.009      0.048
+u_mbist                    0.072      0.070         0.001      0.142      0.024
+unattributed               0.062      0.012         0.002      0.574      0.059
+u_clkrst                   0.028      0.030         0.027      0.026      0.004
+u_cdc                      0.022      0.022         0.017      0.022      0.010
+u_tap                      0.007      0.007         0.007      0.007      0.007
 u_pclk_rst_sync            0.000      0.000         0.000      0.000      0.000
 =========================  =========  ============  =========  =========  ==========
 
@@ -250,27 +256,27 @@ Partial load by unit
 =========================  =====  ==========  ==============  ==========  ============  ============  =========  =========
 Unit                       Cells  Clock (mW)  Registers (mW)  Logic (mW)  Leakage (mW)  Partial (mW)  Full (mW)  Idle (mW)
 =========================  =====  ==========  ==============  ==========  ============  ============  =========  =========
-u_tmpl                     13067  0.597       0.678           0.192       0.067         1.535         3.302      0.082
-u_frame                    7050   0.452       0.820           0.073       0.022         1.367         1.625      0.026
-clock tree, several units  243    0.797       0.000           0.000       0.012         0.809         1.738      0.083
-u_packer                   11207  0.377       0.255           0.104       0.072         0.807         3.187      0.077
-u_stripe_buf               5282   0.563       0.120           0.072       0.024         0.779         1.513      0.027
-g_lane[0].u_lane           5489   0.271       0.241           0.111       0.028         0.650         2.498      0.036
-g_lane[1].u_lane           4515   0.177       0.168           0.123       0.025         0.492         1.952      0.031
-g_lane[2].u_lane           4157   0.156       0.167           0.099       0.019         0.442         1.712      0.025
-g_lane[3].u_lane           3623   0.160       0.166           0.086       0.018         0.430         1.715      0.024
-u_raster_rd                4536   0.144       0.082           0.075       0.029         0.331         1.297      0.032
-u_stager                   1284   0.194       0.053           0.019       0.006         0.272         0.610      0.008
-u_scale_prep               3307   0.229       0.003           0.014       0.020         0.267         0.307      0.021
-u_regs                     4498   0.051       0.099           0.001       0.011         0.163         0.167      0.162
-u_axi_wr                   2927   0.071       0.036           0.017       0.023         0.148         0.676      0.024
-u_offset                   2098   0.070       0.027           0.003       0.009         0.108         0.116      0.009
-u_mbist                    246    0.013       0.041           0.001       0.001         0.056         0.058      0.001
-u_clkrst                   70     0.027       0.016           0.003       0.000         0.047         0.045      0.042
-u_cdc                      162    0.007       0.018           0.002       0.000         0.027         0.028      0.020
-ports                      560    0.000       0.000           0.018       0.006         0.024         0.075      0.008
-unattributed               1336   0.000       0.000           0.011       0.002         0.013         0.069      0.002
-u_tap                      301    0.003       0.001           0.000       0.002         0.006         0.006      0.006
+u_tmpl                     13724  0.612       0.677           0.227       0.075         1.590         3.464      0.094
+u_packer                   11269  0.370       0.255           0.116       0.072         0.812         3.202      0.077
+u_stripe_buf               5012   0.567       0.120           0.071       0.024         0.781         1.502      0.027
+clock tree, several units  180    0.669       0.000           0.000       0.009         0.677         1.475      0.090
+g_lane[0].u_lane           5419   0.243       0.242           0.109       0.029         0.622         2.371      0.036
+g_lane[1].u_lane           3826   0.179       0.165           0.100       0.021         0.465         1.842      0.027
+g_lane[3].u_lane           3831   0.154       0.164           0.098       0.019         0.436         1.732      0.025
+g_lane[2].u_lane           3504   0.148       0.166           0.090       0.017         0.421         1.614      0.023
+u_frame                    6250   0.104       0.210           0.056       0.020         0.389         0.585      0.022
+u_raster_rd                4990   0.126       0.082           0.074       0.028         0.309         1.196      0.030
+u_scale_prep               3209   0.266       0.003           0.016       0.020         0.306         0.353      0.021
+u_stager                   1135   0.171       0.056           0.017       0.005         0.249         0.581      0.007
+u_offset                   2419   0.155       0.027           0.003       0.011         0.195         0.199      0.011
+u_regs                     3684   0.047       0.099           0.001       0.010         0.157         0.159      0.157
+u_axi_wr                   2874   0.066       0.036           0.016       0.024         0.141         0.644      0.025
+u_mbist                    355    0.026       0.041           0.001       0.001         0.070         0.072      0.001
+u_clkrst                   64     0.012       0.016           0.002       0.000         0.030         0.028      0.027
+ports                      885    0.000       0.000           0.018       0.006         0.025         0.083      0.008
+u_cdc                      142    0.004       0.018           0.000       0.000         0.022         0.022      0.017
+unattributed               1300   0.000       0.000           0.010       0.002         0.012         0.062      0.002
+u_tap                      301    0.004       0.001           0.000       0.002         0.007         0.007      0.007
 u_pclk_rst_sync            5      0.000       0.000           0.000       0.000         0.000         0.000      0.000
 =========================  =====  ==========  ==============  ==========  ============  ============  =========  =========
 
@@ -280,34 +286,34 @@ SRAM estimates
 =====================================  ===============  =========  ============  =========  =========  ==========  ==========
 Instance                               Macro            full (mW)  partial (mW)  idle (mW)  bist (mW)  shift (mW)  Added (mW)
 =====================================  ===============  =========  ============  =========  =========  ==========  ==========
-u_offset.u_store.u_macro               fakeram7_256x32  2.818      2.818         0.129      2.310      0.399       1.500
-u_stripe_buf.g_bank[0].u_sram.u_macro  fakeram_256x128  2.856      2.828         0.129      2.419      0.399       3.500
-u_stripe_buf.g_bank[1].u_sram.u_macro  fakeram_256x128  2.851      2.827         0.129      2.397      0.399       3.500
-u_stripe_buf.g_bank[2].u_sram.u_macro  fakeram_256x128  2.827      2.821         0.129      2.321      0.399       3.500
-u_stripe_buf.g_bank[3].u_sram.u_macro  fakeram_256x128  2.832      2.822         0.129      2.332      0.399       3.500
-u_stripe_buf.g_bank[4].u_sram.u_macro  fakeram_256x128  2.856      2.828         0.129      2.420      0.399       3.500
-u_stripe_buf.g_bank[5].u_sram.u_macro  fakeram_256x128  2.849      2.827         0.129      2.443      0.399       3.500
-u_tmpl.g_bank[0].u_bank.u_macro        fakeram_256x128  2.897      2.838         0.129      2.488      0.399       3.500
-u_tmpl.g_bank[1].u_bank.u_macro        fakeram_256x128  2.881      2.833         0.129      2.453      0.399       3.500
-u_tmpl.g_bank[2].u_bank.u_macro        fakeram_256x128  2.825      2.819         0.129      2.350      0.399       3.500
-u_tmpl.g_bank[3].u_bank.u_macro        fakeram_256x128  2.825      2.819         0.129      2.352      0.399       3.500
+u_offset.u_store.u_macro               fakeram7_256x32  2.817      2.818         0.129      2.304      0.399       1.500
+u_stripe_buf.g_bank[0].u_sram.u_macro  fakeram_256x128  2.855      2.828         0.129      2.421      0.399       3.500
+u_stripe_buf.g_bank[1].u_sram.u_macro  fakeram_256x128  2.848      2.826         0.129      2.390      0.399       3.500
+u_stripe_buf.g_bank[2].u_sram.u_macro  fakeram_256x128  2.826      2.821         0.129      2.322      0.399       3.500
+u_stripe_buf.g_bank[3].u_sram.u_macro  fakeram_256x128  2.830      2.822         0.129      2.328      0.399       3.500
+u_stripe_buf.g_bank[4].u_sram.u_macro  fakeram_256x128  2.848      2.827         0.129      2.396      0.399       3.500
+u_stripe_buf.g_bank[5].u_sram.u_macro  fakeram_256x128  2.845      2.826         0.129      2.426      0.399       3.500
+u_tmpl.g_bank[0].u_bank.u_macro        fakeram_256x128  2.892      2.838         0.129      2.486      0.399       3.500
+u_tmpl.g_bank[1].u_bank.u_macro        fakeram_256x128  2.888      2.834         0.129      2.468      0.399       3.500
+u_tmpl.g_bank[2].u_bank.u_macro        fakeram_256x128  2.826      2.820         0.129      2.369      0.399       3.500
+u_tmpl.g_bank[3].u_bank.u_macro        fakeram_256x128  2.825      2.819         0.129      2.365      0.399       3.500
 =====================================  ===============  =========  ============  =========  =========  ==========  ==========
 
 IR drop by mode
 ~~~~~~~~~~~~~~~
 
-=============  ====  ========  =========  =====================================  ==============  =================
-Mode           Rail  Drop (%)  Drop (mV)  Worst point                            At (um)         Figure from
-=============  ====  ========  =========  =====================================  ==============  =================
-func           VDD   1.55      9.78       clkbuf_0__018384_                      (131.1, 71.0)   sign-off ir check
-func           VSS   1.57      9.92       u_offset.u_store.u_macro               (150.5, 107.5)  sign-off ir check
-bist           VDD   1.46      9.22       clkbuf_leaf_15__016925_                (131.3, 73.2)   sign-off ir check
-bist           VSS   1.38      8.70       _069799_                               (82.1, 64.3)    sign-off ir check
-shift          VDD   0.81      5.13       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   own solver run
-shift          VSS   0.79      4.95       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   own solver run
-func, own run  VDD   1.46      9.18       clkbuf_0__018384_                      (131.1, 71.0)   own solver run
-func, own run  VSS   1.50      9.44       u_offset.u_store.u_macro               (150.5, 107.5)  own solver run
-=============  ====  ========  =========  =====================================  ==============  =================
+=============  ====  ========  =========  =====================================  =============  =================
+Mode           Rail  Drop (%)  Drop (mV)  Worst point                            At (um)        Figure from
+=============  ====  ========  =========  =====================================  =============  =================
+func           VDD   1.83      11.50      clkbuf_0__017696_                      (131.1, 60.2)  sign-off ir check
+func           VSS   1.62      10.20      clkbuf_0__018348_                      (131.1, 7.0)   sign-off ir check
+bist           VDD   1.36      8.58       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)  sign-off ir check
+bist           VSS   1.37      8.66       _068531_                               (82.1, 56.7)   sign-off ir check
+shift          VDD   0.81      5.11       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)  own solver run
+shift          VSS   0.79      4.95       u_stripe_buf.g_bank[2].u_sram.u_macro  (60.0, 44.1)   own solver run
+func, own run  VDD   1.74      11.00      clkbuf_0__017696_                      (131.1, 60.2)  own solver run
+func, own run  VSS   1.52      9.58       clkbuf_0__018348_                      (131.1, 7.0)   own solver run
+=============  ====  ========  =========  =====================================  =============  =================
 
 IR drop at 1.25 times full load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,21 +321,21 @@ IR drop at 1.25 times full load
 ====  =============  ==============  =========  ===========
 Rail  Full load (%)  1.25 times (%)  Limit (%)  Margin
 ====  =============  ==============  =========  ===========
-VDD   1.55           1.94            3.0        1.06 points
-VSS   1.57           1.97            3.0        1.03 points
+VDD   1.83           2.29            3.0        0.71 points
+VSS   1.62           2.02            3.0        0.98 points
 ====  =============  ==============  =========  ===========
 
 Runs
 ~~~~
 
-=======  =====================================================================================================================================
+=======  =====================================================================================================
 Mode     Run that made the figures
-=======  =====================================================================================================================================
-full     route3, own sign-off power and ir run on test=workload, equal to the whole sign-off run of commit b07a3b8 (90.51 mW, 1.55% and 1.57%)
-partial  route3, sign-off power check on test=partial (build/signoff-power/partial)
-idle     route3, sign-off power check on test=idle (build/signoff-power/idle)
-bist     route3, own sign-off power and ir run on the first BIST pass of test=bist,sram_stuck=u_tmpl.g_bank_3_.u_bank.u_macro
-shift    route3, own run: scan shift dump, power in OpenSTA, own IR solver run
-=======  =====================================================================================================================================
+=======  =====================================================================================================
+full     route4, run signoff-4 (make signoff at commit eff4b04), sign-off power and ir checks on test=workload
+partial  route4, make power-runs beside run signoff-4, sign-off power check on test=partial
+idle     route4, make power-runs beside run signoff-4, sign-off power check on test=idle
+bist     route4, make power-bist at commit 2e2d04d on the same layout, first BIST pass of test=bist
+shift    route4, make power-shift at commit 2e2d04d on the same layout, IR by make ir-report beside signoff-4
+=======  =====================================================================================================
 
 .. End of the generated tables.
