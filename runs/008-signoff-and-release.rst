@@ -1,6 +1,6 @@
-===========================
+========================
 008 Sign-off and release
-===========================
+========================
 
 Run signoff-4 is ``make signoff`` on a clean checkout of commit eff4b04,
 with ``build/`` linked to an empty folder and 12 jobs, and nothing else on
@@ -114,6 +114,29 @@ last are a larger share of the shorter window. The partial-load window has the
 same fill and drain, so the ratio compares like with like, and its margin
 grew from 1.3 points on route3 to 3.6 points, mainly from the gate on the
 frame unit's grain copy (commit 95584a9).
+
+Release run
+===========
+
+``make release`` on a clean checkout of commit 5ee0b53, which adds the
+record of signoff-4 to ``runs/signoff.csv``, rebuilt the layout equal byte
+for byte (netlist, DEF and SPEF) and ran the whole sign-off run under the
+release bars with 12 jobs in 129 minutes::
+
+  PASS  gatesim      24 of 24 items passed, 5008 s
+  PASS  power        5 of 5 items passed, 6892 s
+  PASS  ir           2 of 2 items passed, 7209 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  faults       3 of 3 items passed, 26 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS owr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+All 119 figures of its report equal those of signoff-4 except the bench's
+RTL simulation time (17.6 s against 17.4 s). Commit 5ee0b53 is tagged v1.0.
+The release run does not repeat the own checks, ``make reports``, the BIST
+and shift power runs or the power runs of partial load and idle. Those come
+from signoff-4 and the builds named in the hand-off documents, on the same
+layout.
 
 What was not checked
 ====================

@@ -104,7 +104,7 @@ decided something are linked in the last column.
      - 007 Closure, partial-load gate and release
    * - signoff-4
      - 95584a9 (bench and configuration of eff4b04)
-     - route4 rebuilt from a clean checkout, whole run SIGNOFF PASS
+     - route4 rebuilt from a clean checkout, whole run SIGNOFF PASS; release run at 5ee0b53 (v1.0) SIGNOFF PASS
      - +34.7 (sign-off)
      - 0
      - +6.0 (sign-off)
