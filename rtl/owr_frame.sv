@@ -40,8 +40,21 @@ module owr_frame
   localparam int TAG_ERR = 3;
   localparam int CLK_RESET = 4;
 
+  // Gate the frame copy's clock, since only a reset or a start loads it
+  logic frame_enable;
+  logic clk_frame;
+
+  assign frame_enable = !rst_n || frame_start;
+
+  owr_icg u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_enable),
+    .test_enable (1'b0),
+    .gclk        (clk_frame)
+  );
+
   // Reset the frame copy, because the stager reads its size before the first start. The grain copy is read only after a start.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_frame) begin
     if (!rst_n) begin
       frame <= '0;
     end else if (frame_start) begin

@@ -266,6 +266,53 @@ module owr_regs
     endcase
   end
 
+  // Gate each register group's clock by the decode that loads it, and open every gate in reset
+  logic frame_word;
+  logic grain_word;
+  logic frame_enable;
+  logic grain_enable;
+  logic tmpl_enable;
+  logic read_enable;
+  logic pclk_frame;
+  logic pclk_grain;
+  logic pclk_tmpl;
+  logic pclk_read;
+
+  assign frame_word = (word >= A_FRAME_SIZE) && (word <= A_STRIDE_C);
+  assign grain_word = ((word >= A_GRAIN_CTRL) && (word <= A_CR_COEF)) || y_point || cb_point || cr_point;
+  assign frame_enable = !rst_n || (local_write && frame_word);
+  assign grain_enable = !rst_n || (local_write && grain_word);
+  assign tmpl_enable = !rst_n || (local_write && tmpl_data_word) || (cmd_valid && tmpl_commit);
+  assign read_enable = !rst_n || respond;
+
+  owr_icg u_frame_gate (
+    .clk         (pclk),
+    .enable      (frame_enable),
+    .test_enable (1'b0),
+    .gclk        (pclk_frame)
+  );
+
+  owr_icg u_grain_gate (
+    .clk         (pclk),
+    .enable      (grain_enable),
+    .test_enable (1'b0),
+    .gclk        (pclk_grain)
+  );
+
+  owr_icg u_tmpl_gate (
+    .clk         (pclk),
+    .enable      (tmpl_enable),
+    .test_enable (1'b0),
+    .gclk        (pclk_tmpl)
+  );
+
+  owr_icg u_read_gate (
+    .clk         (pclk),
+    .enable      (read_enable),
+    .test_enable (1'b0),
+    .gclk        (pclk_read)
+  );
+
   // register the response
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
@@ -277,7 +324,7 @@ module owr_regs
     end
   end
 
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge pclk_read) begin
     if (!rst_n) begin
       apb_prdata <= '0;
     end else if (respond) begin
@@ -286,7 +333,7 @@ module owr_regs
   end
 
   // write frame parameters
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge pclk_frame) begin
     if (!rst_n) begin
       frame_p <= '0;
     end else if (local_write) begin
@@ -320,7 +367,7 @@ module owr_regs
   end
 
   // write film grain parameters
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge pclk_grain) begin
     if (!rst_n) begin
       grain_p <= '0;
     end else if (local_write) begin
@@ -375,7 +422,7 @@ module owr_regs
   end
 
   // Store DATA3 only when its commit is sent, so that a refused commit leaves the staging register as it was.
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge pclk_tmpl) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
         tmpl_word[i] <= '0;

@@ -28,12 +28,28 @@ module owr_sram_256x128 (
     we_q <= bist_sel ? bist_we : we;
   end
 
-  // hold address and data between accesses to keep the macro pins still
+  // hold the address between accesses to keep the macro pins still
   always_ff @(posedge clk) begin
     if (bist_sel ? bist_ce : ce) begin
       addr_q <= bist_sel ? bist_addr : addr;
-      wdata_q <= bist_sel ? bist_wdata : wdata;
     end
+  end
+
+  // Load the write data only for a write, through a gate of its own, since the macro reads it on a write alone
+  logic write_enable;
+  logic clk_write;
+
+  assign write_enable = bist_sel ? (bist_ce && bist_we) : (ce && we);
+
+  owr_icg u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (1'b0),
+    .gclk        (clk_write)
+  );
+
+  always_ff @(posedge clk_write) begin
+    wdata_q <= bist_sel ? bist_wdata : wdata;
   end
 
   fakeram_256x128 u_macro (
