@@ -2,16 +2,16 @@ name,figure,value
 owr,bench_gsamples_per_s,3.914
 owr,bench_power_end_ns,429894
 owr,bench_power_start_ns,304874
-owr,cell_area_um2,11938.9
+owr,cell_area_um2,11846.5
 owr,core_area_um2,47701.1
 owr,die_area_um2,49726
-owr,excepted_endpoints,6280
+owr,excepted_endpoints,6172
 owr,exceptions,17
-owr,hold_slack_ns,0.006043
+owr,hold_slack_ns,0.004923
 owr,max_delays_ns,1
 owr,period_ns,1
-owr,power_mw,88.9938
-owr,setup_slack_ns,0.034688
-owr,synth_cells,59678
-owr,timed_endpoints,103443
-owr,wire_length_um,602022
+owr,power_mw,87.6645
+owr,setup_slack_ns,0.037147
+owr,synth_cells,59138
+owr,timed_endpoints,103137
+owr,wire_length_um,605365
