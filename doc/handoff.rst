@@ -62,35 +62,33 @@ with a single model, so the three files are identical and the corners differ
 in their cells only. No wire is slower at SS or faster at FF than at TT.
 
 You can compare two extractions net by net with
-``scripts/report_spef_compare.py``. In the route4 build of commit ab6e0a9, the SS file
-from ``make spef`` has the same capacitance on every net as the flow's own
-``final.spef``, which is extracted in the finishing session, and the same
-resistance on all but 41 of its 77,886 nets. Of those, ``_003072_`` differs
-most, with 200 ohm in ``final_SS.spef`` against 142 ohm in ``final.spef``, and
-the cause was not looked into. The sign-off command extracts the same layout
-with OpenROAD's own extractor and finds less capacitance, most of all on short
-nets.
+``scripts/report_spef_compare.py``. On route5, the layout of release 1.1,
+the SS file from ``make spef`` has the same capacitance on every one of its
+77,296 nets as the flow's own ``final.spef``, which is extracted in the
+finishing session, and the same resistance on the five nets of the table.
+The sign-off command extracts the same layout with OpenROAD's own extractor
+and finds less capacitance, most of all on short nets.
 
-.. table:: Net capacitance of route4 at SS, from scripts/report_spef_compare.py on the files of the route4 build of commit ab6e0a9
+.. table:: Net capacitance of route5 at SS, from scripts/report_spef_compare.py on the files of make spef in the route5 build and the sign-off slack check's SS file of the same layout
 
-   +-----------------------------+-------------------+-------------------+----------------------+
-   | Net                         | Flow final.spef   | final_SS.spef     | Sign-off SS.spef     |
-   +=============================+===================+===================+======================+
-   | ``_000001_`` (short)        | 0.412 fF          | 0.412 fF          | 0.354 fF             |
-   +-----------------------------+-------------------+-------------------+----------------------+
-   | ``clknet_0__016925_``       | 30.355 fF         | 30.355 fF         | 31.463 fF            |
-   +-----------------------------+-------------------+-------------------+----------------------+
-   | ``clknet_0_clk``            | 11.369 fF         | 11.369 fF         | 10.949 fF            |
-   +-----------------------------+-------------------+-------------------+----------------------+
-   | ``scan_en_gates_18``        | 12.319 fF         | 12.319 fF         | 11.242 fF            |
-   +-----------------------------+-------------------+-------------------+----------------------+
-   | ``net5328`` (largest)       | 35.484 fF         | 35.484 fF         | 34.869 fF            |
-   +-----------------------------+-------------------+-------------------+----------------------+
-   | All 77,886 nets             | 104.54 pF         | 104.54 pF         | 95.36 pF (77,860)    |
-   +-----------------------------+-------------------+-------------------+----------------------+
+   +-------------------------------+-----------------+---------------+-------------------+
+   | Net                           | Flow final.spef | final_SS.spef | Sign-off SS.spef  |
+   +===============================+=================+===============+===================+
+   | ``_000001_``                  | 2.242 fF        | 2.242 fF      | 2.126 fF          |
+   +-------------------------------+-----------------+---------------+-------------------+
+   | ``clknet_0__016925_``         | 14.229 fF       | 14.229 fF     | 13.999 fF         |
+   +-------------------------------+-----------------+---------------+-------------------+
+   | ``clknet_0_clk``              | 9.777 fF        | 9.777 fF      | 10.457 fF         |
+   +-------------------------------+-----------------+---------------+-------------------+
+   | ``scan_en_gates_1``           | 13.154 fF       | 13.154 fF     | 11.968 fF         |
+   +-------------------------------+-----------------+---------------+-------------------+
+   | ``scan_en_gates_0`` (largest) | 27.781 fF       | 27.781 fF     | 25.463 fF         |
+   +-------------------------------+-----------------+---------------+-------------------+
+   | All 77,296 nets               | 106.56 pF       | 106.56 pF     | 97.19 pF (77,270) |
+   +-------------------------------+-----------------+---------------+-------------------+
 
 Over the nets that both files hold, the sign-off extraction gives a median of
-0.86 times the capacitance of ``final_SS.spef``, and between 0.35 and 1.43
+0.86 times the capacitance of ``final_SS.spef``, and between 0.32 and 1.33
 times on single nets. Its resistance is up to 2% higher on the nets above.
 The flow's extraction is the pessimistic one for setup and the optimistic one
 for hold.
@@ -130,99 +128,114 @@ the table script fails on a summary with a missing or unparsed figure.
 Results
 =======
 
-The tables below are from route4, make reports at commit ab6e0a9, run in a
-clean checkout of that commit on its final database with the parasitics of
-``make spef``. That database is equal byte for byte to the one that
-``make signoff`` built and signed off at commit eff4b04. Slack is in ps. The port
+The tables below are from route5, the layout of release 1.1 (the RTL of
+commit 8de50e8), with ``make reports`` run on its final database and the
+parasitics of ``make spef``. That database was built from the working tree of
+commit 8de50e8 and is equal byte for byte (netlist, DEF and SPEF) to the one
+that ``make signoff`` built from a clean checkout of commit 8f8e786 and
+signed off as run signoff-5. Slack is in ps. The port
 columns give the worst slack of all paths from inputs and of all paths to
 outputs, late and early, and a port budget is met when all four are positive.
 Removal shows no path, because every asynchronous reset pin is driven from
 the reset ports, which have no hold check. Fanout is not limited by the
 Liberty or the SDC, so its count is zero by construction.
 
-.. Generated by scripts/report_tables.py from the summaries of route4 at commit ab6e0a9, make reports (build/layout).
+.. Generated by scripts/report_tables.py from the summaries of route5, make reports (build/layout).
 
-.. table:: func mode, slack in ps (route4 at commit ab6e0a9, make reports)
-
-   +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
-   | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS | Recovery | Removal | Inputs max / min | Outputs max / min | Slew, cap, fanout | Ports met |
-   +========+===========+===========+==========+==========+==========+=========+==================+===================+===================+===========+
-   | SS     | +28.2     | 0.0       | +14.6    | 0.0      | +919.2   | no path | +54.4 / +14.6    | +152.7 / +67.2    | 0, 0, 0           | yes       |
-   +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
-   | TT     | +165.6    | 0.0       | +8.6     | 0.0      | +944.2   | no path | +165.6 / +8.6    | +248.3 / +50.4    | 0, 0, 0           | yes       |
-   +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
-   | FF     | +227.6    | 0.0       | +7.8     | 0.0      | +959.7   | no path | +227.6 / +7.8    | +300.0 / +33.9    | 0, 0, 0           | yes       |
-   +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
-
-.. table:: shift mode, slack in ps (route4 at commit ab6e0a9, make reports)
+.. table:: func mode, slack in ps (route5, make reports)
 
    +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
    | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS | Recovery | Removal | Inputs max / min | Outputs max / min | Slew, cap, fanout | Ports met |
    +========+===========+===========+==========+==========+==========+=========+==================+===================+===================+===========+
-   | SS     | +456.2    | 0.0       | +14.6    | 0.0      | +919.2   | no path | +919.2 / +14.6   | +1811.5 / +67.2   | 0, 0, 0           | yes       |
+   | SS     | +31.7     | 0.0       | +23.6    | 0.0      | +631.1   | no path | +37.7 / +25.1    | +192.2 / +41.6    | 0, 0, 0           | yes       |
    +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
-   | TT     | +630.2    | 0.0       | +8.6     | 0.0      | +944.2   | no path | +944.2 / +8.6    | +1865.6 / +50.4   | 0, 0, 0           | yes       |
+   | TT     | +155.2    | 0.0       | +13.2    | 0.0      | +746.2   | no path | +155.2 / +14.0   | +268.6 / +33.2    | 0, 0, 0           | yes       |
    +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
-   | FF     | +728.5    | 0.0       | +7.8     | 0.0      | +959.7   | no path | +959.7 / +7.8    | +1895.1 / +33.9   | 0, 0, 0           | yes       |
+   | FF     | +221.9    | 0.0       | +5.3     | 0.0      | +812.2   | no path | +221.9 / +5.3    | +306.4 / +21.3    | 0, 0, 0           | yes       |
    +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
 
-.. table:: bist mode, slack in ps (route4 at commit ab6e0a9, make reports)
+.. table:: shift mode, slack in ps (route5, make reports)
 
    +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
    | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS | Recovery | Removal | Inputs max / min | Outputs max / min | Slew, cap, fanout | Ports met |
    +========+===========+===========+==========+==========+==========+=========+==================+===================+===================+===========+
-   | SS     | +28.2     | 0.0       | +14.6    | 0.0      | +919.2   | no path | +54.9 / +14.6    | +153.0 / +67.8    | 0, 0, 0           | yes       |
+   | SS     | +398.7    | 0.0       | +23.6    | 0.0      | +631.1   | no path | +631.1 / +25.1   | +1821.1 / +41.6   | 0, 0, 0           | yes       |
    +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
-   | TT     | +167.1    | 0.0       | +8.6     | 0.0      | +944.2   | no path | +167.1 / +8.6    | +241.7 / +45.0    | 0, 0, 0           | yes       |
+   | TT     | +594.8    | 0.0       | +13.2    | 0.0      | +746.2   | no path | +746.2 / +14.0   | +1869.8 / +33.2   | 0, 0, 0           | yes       |
    +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
-   | FF     | +228.1    | 0.0       | +7.8     | 0.0      | +959.7   | no path | +228.1 / +7.8    | +296.6 / +34.4    | 0, 0, 0           | yes       |
+   | FF     | +702.1    | 0.0       | +5.3     | 0.0      | +812.2   | no path | +812.2 / +5.3    | +1900.3 / +21.3   | 0, 0, 0           | yes       |
    +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
 
-The three modes share their worst hold paths. At SS these are APB inputs
-(``apb_pwdata`` and ``apb_paddr``) at their zero minimum input delay, which
-reach ``u_regs`` through a hold buffer and an input buffer. At FF the same
-inputs mix with scan hops from one flop's output straight into the next
-flop's scan input. The hold checks at the scan inputs stay in func and bist,
-because the kit's scan flop also has a check on its scan input without a
-condition. bist has the setup and hold WNS of func at SS, because the lanes
-are timed in both. The port budgets are taken from the clock arrival at a
-reference register near the mean, and the func and bist sessions resolve it
-to different registers (``u_raster_rd.sb_ofs_left[8]`` and
-``g_lane[2].u_lane.s1_luma_avg[5]`` at FF). Their port columns therefore
-differ by up to 6.6 ps, and their setup at TT and FF, which the input
-``axi_awready`` sets, by up to 1.5 ps.
+.. table:: bist mode, slack in ps (route5, make reports)
+
+   +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
+   | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS | Recovery | Removal | Inputs max / min | Outputs max / min | Slew, cap, fanout | Ports met |
+   +========+===========+===========+==========+==========+==========+=========+==================+===================+===================+===========+
+   | SS     | +31.7     | 0.0       | +23.6    | 0.0      | +631.1   | no path | +33.1 / +25.1    | +198.8 / +52.8    | 0, 0, 0           | yes       |
+   +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
+   | TT     | +154.4    | 0.0       | +13.2    | 0.0      | +746.2   | no path | +154.4 / +14.0   | +274.2 / +38.9    | 0, 0, 0           | yes       |
+   +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
+   | FF     | +221.9    | 0.0       | +5.2     | 0.0      | +812.2   | no path | +221.9 / +5.2    | +311.4 / +26.5    | 0, 0, 0           | yes       |
+   +--------+-----------+-----------+----------+----------+----------+---------+------------------+-------------------+-------------------+-----------+
+
+The three modes share their worst hold paths. At SS the worst is a scan hop
+in the AXI manager (``u_axi_wr.axi_bready`` into the scan input of
+``u_axi_wr.axi_wdata[114]``), followed by the APB inputs (``apb_paddr`` and
+``apb_pwdata``) at their zero minimum input delay, which reach ``u_regs``
+through a hold buffer and an input buffer. At FF the worst is ``lf_valid`` at
+its zero minimum input delay into ``u_clkrst.stager_enable``, followed by scan
+hops from one flop's output straight into the next flop's scan input. The hold
+checks at the scan inputs stay in func and bist, because the kit's scan flop
+also has a check on its scan input without a condition. bist has the setup
+and hold WNS of func at SS, because the lanes are timed in both. The port
+budgets are taken from the clock arrival at a reference register near the
+mean, and the func and bist sessions resolve it to different registers. Their
+port columns therefore differ by up to 11.2 ps, and their setup at TT, which
+the input ``axi_awready`` sets, by 0.8 ps.
 
 Comparison with the sign-off command
 ====================================
 
-The whole sign-off run of route4, signoff-4 (``make signoff`` at commit
-eff4b04, run record "008 Sign-off and release"), passed its slack check in
-every mode and corner with the command's own extraction. Its layout is the
-one of the tables above, equal byte for byte. The release run repeats the
-sign-off checks but not ``make reports``.
+The whole sign-off run of route5, signoff-5 (``make signoff`` on a clean
+checkout of commit 8f8e786, run record "009 Release 1.1: clock gates on the
+register groups"), passed its slack check in every mode and corner with the
+command's own extraction. Its layout is the one of the tables above, equal
+byte for byte. The release run repeats the sign-off checks but not ``make
+reports``. The last two columns give release 1.0 (route4: signoff-4 and
+``make reports`` at commit ab6e0a9) for comparison.
 
-.. list-table:: Slack in ps on route4
+.. list-table:: Slack in ps on route5 (release 1.1) and route4 (release 1.0)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 24 19 19 19 19
 
    * - Figure
+     - Sign-off run signoff-5
+     - ``make reports``, route5
      - Sign-off run signoff-4
-     - ``make reports``
+     - ``make reports``, route4
    * - func SS setup
+     - +37.1
+     - +31.7
      - +34.7
      - +28.2
    * - func SS hold
+     - +23.6
+     - +23.6
      - +13.9
      - +14.6
    * - shift SS setup
+     - +409.8
+     - +398.7
      - +467.1
      - +456.2
    * - hold, worst (FF)
+     - +4.9 (bist)
+     - +5.2 (bist)
      - +6.0
      - +7.8
 
 The reports above differ from the sign-off run by the extraction alone. This
-was shown on route3 and was not repeated on route4. The whole sign-off run of
+was shown on route3 and was not repeated on route4 or route5. The whole sign-off run of
 commit b07a3b8 on route3 found +35.6 ps of setup at func SS and +6.9 ps of
 hold at worst. Timed in the same session with the sign-off command's SS
 parasitics of route3 (from its slack check, run again on route3 alone) in
@@ -230,7 +243,7 @@ place of ``final_SS.spef``, func SS gave +35.2 ps of setup and +22.8 ps of
 hold (sign-off +22.7 ps), and shift SS gave +299.3 ps of setup (sign-off
 +299.3 ps).
 
-.. list-table:: Slack in ps on route3, not on route4
+.. list-table:: Slack in ps on route3, not on route4 or route5
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -266,18 +279,21 @@ Worst paths
 ===========
 
 In func and bist the worst setup paths at SS run through the lanes' adders.
-The worst runs from the template registers (``u_tmpl.o_g_above*``) through
-lane 0's horizontal seam blend of the row above into ``s1_hsum_above``, and
-the next ones end in the vertical sums (``s3_vsum``) of lanes 0 and 3 and in
-lane 3's ``s2_combined``. They are 14 to 22 cells deep with eight to ten full
-adders each, and stay within boxes of at most 14 by 9 um, so the adders limit
-them and not the wire. The AXI input ``axi_awready`` follows at +54.4 ps,
-limited by its 550 ps port budget. In shift the worst setup paths are the
-``pclk`` to ``clk`` crossing from ``u_regs.cmd_kind[0]`` into the frame unit
-(``u_frame.busy`` and the frame parameters), which keeps its one-period bound
-while ``clk`` slows to 100 MHz. Its ends lie about 60 um apart, and its data
-arrives at 513.7 ps. The worst hold path at FF in every mode is
-``apb_pwdata[8]`` into ``u_regs.wdata[8]`` at +7.8 ps. Next come scan hops
-with no cell between the flops, in ``u_axi_wr`` and ``u_tmpl``, where only the
-flop's own delay covers the hold time, the 8 ps uncertainty and the skew
-between neighbours. The ten worst hold paths at FF leave 7.8 to 9.3 ps.
+The worst runs from the template registers (``u_tmpl.o_g_aboveleft[10]``)
+through lane 1's horizontal seam blend of the row above into
+``s1_hsum_above``, 18 cells deep over a box of 31 by 5 um. The next ones end
+in the vertical sums (``s3_vsum``) of lanes 2 and 3, 15 cells deep within
+boxes of at most 8 by 7 um, so the adders limit them and not the wire. The
+AXI input ``axi_awready`` follows at +37.7 ps, limited by its 550 ps port
+budget. In shift the worst setup paths are the ``pclk`` to ``clk`` crossing
+from ``u_regs.cmd_kind[0]`` into the frame copy (``u_frame.frame``), which
+keeps its one-period bound while ``clk`` slows to 100 MHz. Its ends lie about
+38 um apart, and its data arrives at 558.2 ps in the sign-off run (513.7 ps
+on route4). The start decode that it passes through selects the 207 frame
+copy registers and, since release 1.1, also enables their clock gate. The
+worst hold path at FF in every mode is ``lf_valid`` into
+``u_clkrst.stager_enable`` at +5.3 ps. Next come scan hops with no cell
+between the flops, in ``u_axi_wr``, ``u_offset`` and ``u_tmpl``, where only
+the flop's own delay covers the hold time, the 8 ps uncertainty and the skew
+between neighbours, and then the APB inputs into ``u_regs.word`` and
+``u_regs.wdata``. The ten worst hold paths at FF in func leave 5.3 to 11.8 ps.
