@@ -463,6 +463,25 @@ the start. It has no reset, so a reset need not open its gate. Without that
 gate the copy took every clk edge while the root gate was open, which at
 partial load is nearly always.
 
+The same holds for the other groups whose enables synthesis leaves as
+recirculating multiplexers, so each has its own ``owr_icg`` on the condition
+under which it loads:
+
+- the frame unit's copy of the frame parameters (207 flops), enabled by a
+  reset or a frame start, since the stager reads its reset value before the
+  first start;
+- each SRAM wrapper's write data register (128 flops in each of the ten
+  256x128 wrappers), enabled by a write from the functional or the BIST port.
+  The register holds through reads, whose data the macro ignores;
+- four register groups of the pclk register file, each enabled by a pclk
+  reset or by the decode that loads it: the frame parameters and the film
+  grain parameters by an accepted write to their words, the template staging
+  words by an accepted write or a sent commit, and the read data register by
+  a response.
+
+Registers that hardware updates (status, sticky bits, the command state and
+the crossings' handshake) keep their own clocking.
+
 Balanced latency
 ----------------
 
@@ -480,8 +499,9 @@ assertion, synchronous release). Inside, all resets are synchronous, because
 no ASAP7 scan flop has an asynchronous reset. ``presetn`` resets the pclk
 domain in the same way.
 
-A clk-domain reset forces the root gate, both branch gates and all
-instantiated local gates open. The internal reset is held for at least four
+A clk-domain reset forces the root gate, both branch gates and every
+instantiated local gate whose registers have a reset open, and a pclk-domain
+reset opens the gates of the pclk register groups. The internal reset is held for at least four
 clk edges with the gates open. A synchronous reset behind a closed gate would
 otherwise not reach its flops, and a short ``rst_n`` pulse would leave them
 in their old state.
