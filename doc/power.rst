@@ -50,8 +50,9 @@ no power window, and the sign-off configuration takes its window from the
 figures that a run prints. ``make power-bist`` therefore runs the checks with
 a copy of ``signoff/owr.toml`` that differs only in a fixed window on the
 first BIST pass (``BIST_FROM_NS`` and ``BIST_TO_NS``). The pass starts after
-16.1 us and ends before 23.8 us in the run's log on route3 and route4. You must check
-the window against that log when the testbench changes.
+16.1 us and ends before 23.8 us in the run's log on route3, route4 and
+route5. You must check the window against that log when the testbench
+changes.
 
 The BIST pass runs clk at 1 GHz, as in functional mode, and the power check
 applies the functional constraints to it.
@@ -63,11 +64,11 @@ inside a wrapper (``flow/power_shift_tb.sv``) that adds the dump, so the scan
 testbench itself is unchanged. The dump covers the last 126 shift cycles
 (10.32 to 11.59 us), when every chain holds known bits. The chains then hold
 mostly the repeating 0011 pattern, so each scan flop toggles on about every
-second edge. ``flow/power_shift.tcl`` reads the routed database, its SPEF,
-the shift constraints and the dump in OpenSTA, and writes a table of every
-instance in the sign-off command's columns. The dump gives the activity of
-97% of the pins (297,730 of 307,191, and 1,384 more are clock pins), where the
-sign-off check asks for 95%.
+second edge. ``flow/power_shift.tcl`` reads the routed database, its SPEF, the
+shift constraints and the dump in OpenSTA, and writes a table of every
+instance in the sign-off command's columns. The dump gives the activity of 97%
+of the pins on route5 (289,441 of 297,600, and 344 more are clock pins), where
+the sign-off check asks for 95%.
 
 Where the power goes
 --------------------
@@ -87,9 +88,8 @@ router generated are given the unit of the named cells and nets around them.
 A clock-tree cell goes to a unit when at least 90% of the registers below it
 are in that unit, and otherwise to the row ``clock tree, several units``.
 Cells that cannot be attributed in this way are listed as ``unattributed``
-(1,300 cells on route4, most of them hold buffers that repair inserted on
-nets with no named neighbour). They draw under 0.07 mW in every mode but
-BIST, where they draw 0.57 mW.
+(1,587 cells on route5, most of them hold buffers that repair inserted on
+nets with no named neighbour).
 
 ``scripts/power_gates.py`` lists every clock gate with the registers whose
 nearest gate it is, the share of clock edges that it lets through, the data
@@ -103,10 +103,12 @@ Partial-load margin
 
 At partial load the root gate stays open (the stager always holds part of a
 superblock) and the back-end gate is open on about 19% of the cycles, as the
-specification's Power section expects. On route4 the margin is 3.6 points
-(run signoff-4). On route3 it was 1.3 points,
-because 1,515 flip-flops sat directly on the root branch ``clk_g`` without a
-gate of their own while most of them held still:
+specification's Power section expects. On route5, the layout of release 1.1,
+the margin is 7.9 points (run signoff-5); it was 3.6 points on route4 (run
+signoff-4) and 1.3 points on route3.
+
+On route3, 1,515 flip-flops sat directly on the root branch ``clk_g`` without
+a gate of their own while most of them held still:
 
 =========================================  =====  ==========================  ================
 Registers on ``clk_g`` in route3           Flops  Partial load, route3 (mW)   Data toggles
@@ -118,26 +120,65 @@ Registers on ``clk_g`` in route3           Flops  Partial load, route3 (mW)   Da
 
 The figures come from the partial run on route3 (sign-off folder of the
 ``test=partial`` power check). ``u_frame.grain`` and ``u_frame.frame`` load
-only on ``frame_start``, and ``wdata_q`` in ``owr_sram_256x128`` loads on every
-access (``bist_sel ? bist_ce : ce``), although only a write uses it. Synthesis
-kept these enables as recirculating multiplexers, so the flops saw every clk_g
-edge, and the leaf buffers that served only ``u_frame`` added 0.45 mW.
+only on ``frame_start``, and ``wdata_q`` in ``owr_sram_256x128`` loaded on
+every access (``bist_sel ? bist_ce : ce``), although only a write uses it.
+Synthesis kept these enables as recirculating multiplexers, so the flops saw
+every clk_g edge, and the leaf buffers that served only ``u_frame`` added
+0.45 mW. The pclk register file (``u_regs``) had no gate at all, so its 1,064
+flops cost 0.16 mW in every mode, idle included (route4).
 
-The grain copy, the largest group, now has its own ``owr_icg`` enabled by
-``frame_start`` (route4). Synthesis had left its enable ungated because it
-qualifies the command crossing's data. At partial load ``u_frame`` dropped
-from 1.367 mW on route3 (run record 006) to 0.389 mW on route4 (unit table
-below). The frame copy and the template banks'
-``wdata_q`` are left as they are. The frame copy is read by the stager before
-the first start and has a reset, and ``wdata_q`` would need an enable on the
-write alone in every SRAM wrapper. Both would take a new layout pass, to save
-about 0.7 mW at partial load (route3 figures).
+Route4 gave the grain copy its own ``owr_icg``, enabled by ``frame_start``.
+Release 1.1 (the RTL of commit 8de50e8) gates the rest, each group by the
+condition under which it already loaded:
 
-The pclk register file (``u_regs``) has no gate either, although the
-specification gates it by its write enable. Its 1,064 flops on pclk cost
-0.16 mW in every mode, idle included, while ``grain_p``, ``frame_p`` and
-``tmpl_word`` hold still. An ``owr_icg`` on pclk enabled by the APB write
-strobe of each group would remove most of it.
+.. list-table:: Gates of release 1.1, with the flops below each in the routed netlist of route5
+   :header-rows: 1
+   :widths: 50 10 40
+
+   * - Gate
+     - Flops
+     - Enable
+   * - ``u_frame.u_frame_gate``
+     - 207
+     - reset or frame start
+   * - ``u_write_gate`` of the six stripe banks (``u_stripe_buf.g_bank[*].u_sram``) and the four template banks (``u_tmpl.g_bank[*].u_bank``)
+     - 1,280
+     - a write from the functional or the BIST port
+   * - ``u_regs.u_frame_gate``
+     - 207
+     - reset or an accepted write to a frame word
+   * - ``u_regs.u_grain_gate``
+     - 631
+     - reset or an accepted write to a grain word
+   * - ``u_regs.u_tmpl_gate``
+     - 128
+     - reset, an accepted write to a staging word, or a sent template commit
+   * - ``u_regs.u_read_gate``
+     - 32
+     - reset or a response
+
+The write data now loads on a write alone, so in the six stripe banks it also
+stops loading on reads. The share of flops behind a gate rose from 92.7% to
+99.1% (15,477 of 15,612), and ``make gate-counters`` counts each of these
+gates over the partial and idle runs (``tests/README.rst``). At partial load,
+route5 against route4 (runs signoff-5 and signoff-4):
+
+==================  ============  ============
+Unit                route4 (mW)   route5 (mW)
+==================  ============  ============
+``u_tmpl``          1.590         0.855
+``u_stripe_buf``    0.781         0.535
+``u_frame``         0.389         0.110
+``u_regs``          0.157         0.032
+standard cells      7.717         6.382
+==================  ============  ============
+
+Full load fell by almost the same amount (21.195 to 19.862 mW), since the same
+groups held there too, so the partial share fell from 36.4% to 32.1%. At idle
+``u_regs`` dropped from 0.157 to 0.031 mW, and idle from 0.735 to 0.630 mW.
+The registers left without a gate of their own are 26 on clk (the ungated
+wake group and the clk-side synchronizers), 66 on pclk (bus inputs, response,
+interrupt, command state and the crossings' synchronizers) and 43 on tck.
 
 Static IR drop
 --------------
@@ -156,12 +197,15 @@ takes the same bump sources, wire and via resistance from the platform's
 stage of the flow (0.336 and 0.356 ohm per square). The sign-off command
 gives M8 and M9 the M7 value (0.401 ohm per square). To compare the two
 methods, the own run is also made on the full-load power, and both results
-are listed. On full load the own run finds the worst point of each rail at
-the same place as the sign-off check (``clkbuf_0__017696_`` for VDD and
-``clkbuf_0__018348_`` for VSS, both in the clock tree near the middle of the
-die), with 1.74% against 1.83% on VDD and 1.52% against 1.62% on VSS
-(route4, run signoff-4). The own method reads 5 to 6% low, so the shift drop
-of 0.81% would be about 0.86% by the sign-off method, well inside 2.4%.
+are listed. On full load of route5 (run signoff-5) the own run reads 1.39%
+against the sign-off check's 1.48% on VDD and 1.46% against 1.54% on VSS. It
+finds the worst VSS point at the same place as the sign-off check (the offset
+store macro, ``u_offset.u_store.u_macro``), and the worst VDD point there too,
+where the sign-off check finds it at stripe bank 5 (``u_stripe_buf.g_bank[5]``).
+On route4 both methods found both rails' worst points in the clock tree near
+the middle of the die (1.74% against 1.83% on VDD). The own method reads 5 to
+6% low, so the shift drop of 0.81% would be about 0.86% by the sign-off
+method, well inside 2.4%.
 
 The SRAM estimate table gives each macro's Liberty figure in every mode and
 the estimate that is added to it. The Liberty figure falls with the clock
@@ -203,11 +247,11 @@ Power by mode
 =======  ==================  ==============  ==========  ============  ===================  ==================
 Mode     Clock network (mW)  Registers (mW)  Logic (mW)  Leakage (mW)  Standard cells (mW)  SRAM estimate (mW)
 =======  ==================  ==============  ==========  ============  ===================  ==================
-full     9.707               6.730           4.404       0.353         21.195               67.799
-partial  3.920               2.378           1.024       0.395         7.717                67.578
-idle     0.145               0.128           0.000       0.461         0.735                37.918
-bist     6.011               3.391           3.610       0.409         13.422               62.773
-shift    2.195               2.703           1.560       0.281         6.738                40.891
+full     9.266               5.877           4.354       0.365         19.862               67.802
+partial  3.381               1.579           1.014       0.408         6.382                67.579
+idle     0.122               0.033           0.000       0.475         0.630                37.918
+bist     5.108               2.154           2.653       0.428         10.344               62.789
+shift    2.211               2.705           1.621       0.283         6.820                40.891
 =======  ==================  ==============  ==========  ============  ===================  ==================
 
 Standard-cell power against full load
@@ -216,8 +260,8 @@ Standard-cell power against full load
 =======  ===================  ==================  =====  ===========  ======
 Mode     Standard cells (mW)  Share of full load  Limit  Margin       Target
 =======  ===================  ==================  =====  ===========  ======
-idle     0.735                3.5%                15%    11.5 points  met
-partial  7.717                36.4%               40%    3.6 points   met
+idle     0.630                3.2%                15%    11.8 points  met
+partial  6.382                32.1%               40%    7.9 points   met
 =======  ===================  ==================  =====  ===========  ======
 
 Standard-cell power by unit
@@ -226,27 +270,27 @@ Standard-cell power by unit
 =========================  =========  ============  =========  =========  ==========
 Unit                       full (mW)  partial (mW)  idle (mW)  bist (mW)  shift (mW)
 =========================  =========  ============  =========  =========  ==========
-u_tmpl                     3.464      1.590         0.094      3.972      1.074
-u_packer                   3.202      0.812         0.077      1.687      1.245
-g_lane[0].u_lane           2.371      0.622         0.036      0.134      0.451
-g_lane[1].u_lane           1.842      0.465         0.027      0.107      0.322
-g_lane[3].u_lane           1.732      0.436         0.025      0.079      0.304
-g_lane[2].u_lane           1.614      0.421         0.023      0.076      0.282
-u_stripe_buf               1.502      0.781         0.027      3.419      0.473
-clock tree, several units  1.475      0.677         0.090      1.457      0.189
-u_raster_rd                1.196      0.309         0.030      0.424      0.515
-u_axi_wr                   0.644      0.141         0.025      0.244      0.344
-u_frame                    0.585      0.389         0.022      0.272      0.418
-u_stager                   0.581      0.249         0.007      0.016      0.115
-u_scale_prep               0.353      0.306         0.021      0.236      0.336
-u_offset                   0.199      0.195         0.011      0.313      0.199
-u_regs                     0.159      0.157         0.157      0.205      0.320
-ports                      0.083      0.025         0.008      0.009      0.048
-u_mbist                    0.072      0.070         0.001      0.142      0.024
-unattributed               0.062      0.012         0.002      0.574      0.059
-u_clkrst                   0.028      0.030         0.027      0.026      0.004
-u_cdc                      0.022      0.022         0.017      0.022      0.010
-u_tap                      0.007      0.007         0.007      0.007      0.007
+u_packer                   3.228      0.828         0.082      1.763      1.257
+u_tmpl                     2.692      0.855         0.092      2.948      1.062
+g_lane[0].u_lane           2.410      0.631         0.036      0.096      0.451
+g_lane[1].u_lane           1.807      0.458         0.029      0.074      0.328
+g_lane[3].u_lane           1.774      0.447         0.027      0.078      0.317
+g_lane[2].u_lane           1.751      0.457         0.027      0.083      0.318
+clock tree, several units  1.508      0.636         0.094      1.508      0.200
+u_raster_rd                1.256      0.322         0.032      0.468      0.544
+u_stripe_buf               1.052      0.535         0.017      1.905      0.394
+u_axi_wr                   0.663      0.145         0.025      0.259      0.351
+u_stager                   0.554      0.219         0.006      0.012      0.104
+u_scale_prep               0.370      0.340         0.025      0.268      0.353
+u_frame                    0.306      0.110         0.025      0.046      0.444
+u_offset                   0.207      0.201         0.010      0.296      0.187
+ports                      0.072      0.021         0.008      0.009      0.042
+u_mbist                    0.065      0.065         0.001      0.102      0.022
+unattributed               0.047      0.012         0.002      0.282      0.081
+u_clkrst                   0.035      0.036         0.032      0.074      0.009
+u_regs                     0.034      0.032         0.031      0.042      0.341
+u_cdc                      0.027      0.027         0.022      0.026      0.012
+u_tap                      0.005      0.005         0.005      0.005      0.005
 u_pclk_rst_sync            0.000      0.000         0.000      0.000      0.000
 =========================  =========  ============  =========  =========  ==========
 
@@ -256,27 +300,27 @@ Partial load by unit
 =========================  =====  ==========  ==============  ==========  ============  ============  =========  =========
 Unit                       Cells  Clock (mW)  Registers (mW)  Logic (mW)  Leakage (mW)  Partial (mW)  Full (mW)  Idle (mW)
 =========================  =====  ==========  ==============  ==========  ============  ============  =========  =========
-u_tmpl                     13724  0.612       0.677           0.227       0.075         1.590         3.464      0.094
-u_packer                   11269  0.370       0.255           0.116       0.072         0.812         3.202      0.077
-u_stripe_buf               5012   0.567       0.120           0.071       0.024         0.781         1.502      0.027
-clock tree, several units  180    0.669       0.000           0.000       0.009         0.677         1.475      0.090
-g_lane[0].u_lane           5419   0.243       0.242           0.109       0.029         0.622         2.371      0.036
-g_lane[1].u_lane           3826   0.179       0.165           0.100       0.021         0.465         1.842      0.027
-g_lane[3].u_lane           3831   0.154       0.164           0.098       0.019         0.436         1.732      0.025
-g_lane[2].u_lane           3504   0.148       0.166           0.090       0.017         0.421         1.614      0.023
-u_frame                    6250   0.104       0.210           0.056       0.020         0.389         0.585      0.022
-u_raster_rd                4990   0.126       0.082           0.074       0.028         0.309         1.196      0.030
-u_scale_prep               3209   0.266       0.003           0.016       0.020         0.306         0.353      0.021
-u_stager                   1135   0.171       0.056           0.017       0.005         0.249         0.581      0.007
-u_offset                   2419   0.155       0.027           0.003       0.011         0.195         0.199      0.011
-u_regs                     3684   0.047       0.099           0.001       0.010         0.157         0.159      0.157
-u_axi_wr                   2874   0.066       0.036           0.016       0.024         0.141         0.644      0.025
-u_mbist                    355    0.026       0.041           0.001       0.001         0.070         0.072      0.001
-u_clkrst                   64     0.012       0.016           0.002       0.000         0.030         0.028      0.027
-ports                      885    0.000       0.000           0.018       0.006         0.025         0.083      0.008
-u_cdc                      142    0.004       0.018           0.000       0.000         0.022         0.022      0.017
-unattributed               1300   0.000       0.000           0.010       0.002         0.012         0.062      0.002
-u_tap                      301    0.004       0.001           0.000       0.002         0.007         0.007      0.007
+u_tmpl                     12855  0.375       0.186           0.221       0.074         0.855         2.692      0.092
+u_packer                   11237  0.386       0.255           0.110       0.076         0.828         3.228      0.082
+clock tree, several units  226    0.626       0.000           0.000       0.010         0.636         1.508      0.094
+g_lane[0].u_lane           5467   0.246       0.242           0.115       0.028         0.631         2.410      0.036
+u_stripe_buf               4364   0.348       0.105           0.068       0.014         0.535         1.052      0.017
+g_lane[1].u_lane           4245   0.173       0.166           0.097       0.023         0.458         1.807      0.029
+g_lane[2].u_lane           3912   0.174       0.166           0.097       0.021         0.457         1.751      0.027
+g_lane[3].u_lane           3888   0.162       0.166           0.098       0.021         0.447         1.774      0.027
+u_scale_prep               3044   0.302       0.003           0.011       0.024         0.340         0.370      0.025
+u_raster_rd                5126   0.135       0.083           0.076       0.029         0.322         1.256      0.032
+u_stager                   1153   0.141       0.055           0.018       0.005         0.219         0.554      0.006
+u_offset                   2089   0.163       0.027           0.002       0.009         0.201         0.207      0.010
+u_axi_wr                   2878   0.069       0.036           0.016       0.024         0.145         0.663      0.025
+u_frame                    6623   0.019       0.011           0.057       0.023         0.110         0.306      0.025
+u_mbist                    309    0.021       0.041           0.001       0.001         0.065         0.065      0.001
+u_clkrst                   157    0.016       0.017           0.002       0.001         0.036         0.035      0.032
+u_regs                     3653   0.014       0.004           0.001       0.013         0.032         0.034      0.031
+u_cdc                      148    0.009       0.018           0.000       0.000         0.027         0.027      0.022
+ports                      550    0.000       0.000           0.015       0.006         0.021         0.072      0.008
+unattributed               1587   0.000       0.000           0.010       0.002         0.012         0.047      0.002
+u_tap                      295    0.002       0.001           0.000       0.002         0.005         0.005      0.005
 u_pclk_rst_sync            5      0.000       0.000           0.000       0.000         0.000         0.000      0.000
 =========================  =====  ==========  ==============  ==========  ============  ============  =========  =========
 
@@ -286,34 +330,34 @@ SRAM estimates
 =====================================  ===============  =========  ============  =========  =========  ==========  ==========
 Instance                               Macro            full (mW)  partial (mW)  idle (mW)  bist (mW)  shift (mW)  Added (mW)
 =====================================  ===============  =========  ============  =========  =========  ==========  ==========
-u_offset.u_store.u_macro               fakeram7_256x32  2.817      2.818         0.129      2.304      0.399       1.500
-u_stripe_buf.g_bank[0].u_sram.u_macro  fakeram_256x128  2.855      2.828         0.129      2.421      0.399       3.500
-u_stripe_buf.g_bank[1].u_sram.u_macro  fakeram_256x128  2.848      2.826         0.129      2.390      0.399       3.500
-u_stripe_buf.g_bank[2].u_sram.u_macro  fakeram_256x128  2.826      2.821         0.129      2.322      0.399       3.500
-u_stripe_buf.g_bank[3].u_sram.u_macro  fakeram_256x128  2.830      2.822         0.129      2.328      0.399       3.500
-u_stripe_buf.g_bank[4].u_sram.u_macro  fakeram_256x128  2.848      2.827         0.129      2.396      0.399       3.500
-u_stripe_buf.g_bank[5].u_sram.u_macro  fakeram_256x128  2.845      2.826         0.129      2.426      0.399       3.500
-u_tmpl.g_bank[0].u_bank.u_macro        fakeram_256x128  2.892      2.838         0.129      2.486      0.399       3.500
-u_tmpl.g_bank[1].u_bank.u_macro        fakeram_256x128  2.888      2.834         0.129      2.468      0.399       3.500
-u_tmpl.g_bank[2].u_bank.u_macro        fakeram_256x128  2.826      2.820         0.129      2.369      0.399       3.500
-u_tmpl.g_bank[3].u_bank.u_macro        fakeram_256x128  2.825      2.819         0.129      2.365      0.399       3.500
+u_offset.u_store.u_macro               fakeram7_256x32  2.817      2.818         0.129      2.320      0.399       1.500
+u_stripe_buf.g_bank[0].u_sram.u_macro  fakeram_256x128  2.856      2.828         0.129      2.422      0.399       3.500
+u_stripe_buf.g_bank[1].u_sram.u_macro  fakeram_256x128  2.851      2.827         0.129      2.403      0.399       3.500
+u_stripe_buf.g_bank[2].u_sram.u_macro  fakeram_256x128  2.826      2.821         0.129      2.324      0.399       3.500
+u_stripe_buf.g_bank[3].u_sram.u_macro  fakeram_256x128  2.830      2.822         0.129      2.329      0.399       3.500
+u_stripe_buf.g_bank[4].u_sram.u_macro  fakeram_256x128  2.852      2.828         0.129      2.410      0.399       3.500
+u_stripe_buf.g_bank[5].u_sram.u_macro  fakeram_256x128  2.846      2.826         0.129      2.436      0.399       3.500
+u_tmpl.g_bank[0].u_bank.u_macro        fakeram_256x128  2.893      2.838         0.129      2.486      0.399       3.500
+u_tmpl.g_bank[1].u_bank.u_macro        fakeram_256x128  2.884      2.833         0.129      2.458      0.399       3.500
+u_tmpl.g_bank[2].u_bank.u_macro        fakeram_256x128  2.824      2.819         0.129      2.349      0.399       3.500
+u_tmpl.g_bank[3].u_bank.u_macro        fakeram_256x128  2.824      2.819         0.129      2.353      0.399       3.500
 =====================================  ===============  =========  ============  =========  =========  ==========  ==========
 
 IR drop by mode
 ~~~~~~~~~~~~~~~
 
-=============  ====  ========  =========  =====================================  =============  =================
-Mode           Rail  Drop (%)  Drop (mV)  Worst point                            At (um)        Figure from
-=============  ====  ========  =========  =====================================  =============  =================
-func           VDD   1.83      11.50      clkbuf_0__017696_                      (131.1, 60.2)  sign-off ir check
-func           VSS   1.62      10.20      clkbuf_0__018348_                      (131.1, 7.0)   sign-off ir check
-bist           VDD   1.36      8.58       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)  sign-off ir check
-bist           VSS   1.37      8.66       _068531_                               (82.1, 56.7)   sign-off ir check
-shift          VDD   0.81      5.11       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)  own solver run
-shift          VSS   0.79      4.95       u_stripe_buf.g_bank[2].u_sram.u_macro  (60.0, 44.1)   own solver run
-func, own run  VDD   1.74      11.00      clkbuf_0__017696_                      (131.1, 60.2)  own solver run
-func, own run  VSS   1.52      9.58       clkbuf_0__018348_                      (131.1, 7.0)   own solver run
-=============  ====  ========  =========  =====================================  =============  =================
+=============  ====  ========  =========  =====================================  ==============  =================
+Mode           Rail  Drop (%)  Drop (mV)  Worst point                            At (um)         Figure from
+=============  ====  ========  =========  =====================================  ==============  =================
+func           VDD   1.48      9.30       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   sign-off ir check
+func           VSS   1.54      9.67       u_offset.u_store.u_macro               (150.5, 107.5)  sign-off ir check
+bist           VDD   1.38      8.71       clkbuf_3_1_0__016925_                  (131.2, 61.3)   sign-off ir check
+bist           VSS   1.29      8.11       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   sign-off ir check
+shift          VDD   0.81      5.13       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   own solver run
+shift          VSS   0.79      4.95       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   own solver run
+func, own run  VDD   1.39      8.75       u_offset.u_store.u_macro               (150.5, 107.9)  own solver run
+func, own run  VSS   1.46      9.21       u_offset.u_store.u_macro               (150.5, 107.5)  own solver run
+=============  ====  ========  =========  =====================================  ==============  =================
 
 IR drop at 1.25 times full load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,8 +365,8 @@ IR drop at 1.25 times full load
 ====  =============  ==============  =========  ===========
 Rail  Full load (%)  1.25 times (%)  Limit (%)  Margin
 ====  =============  ==============  =========  ===========
-VDD   1.83           2.29            3.0        0.71 points
-VSS   1.62           2.02            3.0        0.98 points
+VDD   1.48           1.84            3.0        1.16 points
+VSS   1.54           1.92            3.0        1.08 points
 ====  =============  ==============  =========  ===========
 
 Runs
@@ -331,11 +375,11 @@ Runs
 =======  =====================================================================================================
 Mode     Run that made the figures
 =======  =====================================================================================================
-full     route4, run signoff-4 (make signoff at commit eff4b04), sign-off power and ir checks on test=workload
-partial  route4, make power-runs beside run signoff-4, sign-off power check on test=partial
-idle     route4, make power-runs beside run signoff-4, sign-off power check on test=idle
-bist     route4, make power-bist at commit 2e2d04d on the same layout, first BIST pass of test=bist
-shift    route4, make power-shift at commit 2e2d04d on the same layout, IR by make ir-report beside signoff-4
+full     route5, run signoff-5 (make signoff at commit 8f8e786), sign-off power and ir checks on test=workload
+partial  route5, make power-runs beside run signoff-5, sign-off power check on test=partial
+idle     route5, make power-runs beside run signoff-5, sign-off power check on test=idle
+bist     route5, make power-bist on the build of commit 8de50e8 (same layout), first BIST pass of test=bist
+shift    route5, make power-shift on the build of commit 8de50e8 (same layout), IR by make ir-report
 =======  =====================================================================================================
 
 .. End of the generated tables.

@@ -112,3 +112,13 @@ decided something are linked in the last column.
      - 0
      - 26,335 um2 with macros, 55.6%
      - 008 Sign-off and release
+   * - signoff-5
+     - 8de50e8 (route5; bench and configuration of 1.0)
+     - route5 built from a clean checkout of 8f8e786, whole run SIGNOFF PASS; release run at 72d26fa
+     - +37.1 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - none (34 edges over the derated capacity, none short of tracks)
+     - 0
+     - 26,242 um2 with macros, 55.4%
+     - 009 Release 1.1: clock gates on the register groups
