@@ -42,8 +42,8 @@ their lengths (14 of 1,030 to 1,031 flops on clk, 2 of 552 on pclk).
 ``make gate-counters`` (commit 8f8e786) now also counts the seven gate groups
 above in their own clocks, over the partial-load and the idle runs. It fails
 when a gate stays open more than one cycle in a row with no work of its group
-over the whole run, and two patched enables show it failing (run record
-table in ``tests/README.rst``).
+over the whole run, and two patched enables show it failing
+(``tests/README.rst`` gives its figures).
 
 The bench, the models and the sign-off configuration are those of release
 1.0. The locked bench passed unchanged on the new RTL (17 of 17 runs in the

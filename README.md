@@ -11,94 +11,114 @@ and an IEEE 1149.1 test port.
 ![Placed and routed layout](doc/layout.png)
 
 The picture, drawn by `flow/picture.tcl` (`make build/layout/final.png`, copied
-to `doc/layout.png`), shows the routed layout of run route4 on the frozen
-outline of 315.36 x 157.68 um: the ten 256x128 macros stand along the south
-edge, stripe banks S0 to S5 and template banks T0 to T3 from west to east, and
-the 256x32 offset store sits above the joint of S5 and T0.
+to `doc/layout.png`), shows the routed layout of route5, the layout of release
+1.1 built in run signoff-5, on the frozen outline of 315.36 x 157.68 um: the
+ten 256x128 macros stand along the south edge, stripe banks S0 to S5 and
+template banks T0 to T3 from west to east, and the 256x32 offset store sits
+above the joint of S5 and T0.
 
 ## Targets and results
 
-**Signed off, release 1.0.** Run signoff-4, `make signoff` on a clean
-checkout of commit eff4b04 with `build/` linked to an empty folder, rebuilt
-route4 (the RTL of commit 95584a9) to GDS and the hand-off views and ended
-with SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and
-record had nothing to judge) and every own check passing. The release run,
-`make release` on a clean checkout of commit 5ee0b53, which adds the record
-of signoff-4, ended with SIGNOFF PASS under the release bars (30 checks
-passed, the record check among them). That commit is tagged v1.0. The table
-gives the figures of the release run, which equal those of signoff-4, and
-the own checks' figures from signoff-4 (run record "008 Sign-off and
-release"). The timing tables of the hand-off come from `make reports` at
-commit ab6e0a9 and the BIST and shift power from the power targets at commit
-2e2d04d, on builds whose netlist, DEF and parasitics are equal byte for byte
-to those of the release run. SRAM power rests on the specification's
-estimates of 3.5 mW per 256x128 and 1.5 mW per 256x32 macro, because the
-kit's macros have a typical view only.
+**Signed off, release 1.1.** Run signoff-5, `make signoff` on a clean
+checkout of commit 8f8e786 with `build/` linked to an empty folder, built
+route5 (the RTL of commit 8de50e8) from synthesis to GDS and the hand-off
+views and ended with SIGNOFF PASS (29 checks passed; frozen, antenna,
+rebuilt, levels and record had nothing to judge) and every own check passing.
+The release run of 1.1, `make release` on commit 72d26fa, which adds the
+record of signoff-5, has not ended yet. The table gives the figures of
+signoff-5 and of the own checks beside it (run record "009 Release 1.1: clock
+gates on the register groups"). The timing tables of the hand-off come from
+`make reports` and the BIST and shift power from the power targets, run on a
+build of the working tree of commit 8de50e8 whose netlist, DEF and parasitics
+are equal byte for byte to those of signoff-5. SRAM power rests on the
+specification's estimates of 3.5 mW per 256x128 and 1.5 mW per 256x32 macro,
+because the kit's macros have a typical view only.
 
-| Target (from the requirements) | Measured on route4 | Source | Met |
+| Target (from the requirements) | Measured on route5 (release 1.1) | Source | Met |
 |---|---|---|---|
-| clk 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty, in func, shift and bist | +34.7 ps at func and bist SS, +467.1 ps at shift SS (sign-off slack, 63 items); +28.2 ps at func SS in `make reports` with the flow's extraction | sign-off slack, `make reports` | yes |
-| hold at SS, TT and FF with 8 ps uncertainty | +6.0 ps at FF, +13.9 ps at SS (sign-off slack); +7.8 ps at FF in `make reports` | sign-off slack, `make reports` | yes |
+| clk 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty, in func, shift and bist | +37.1 ps at func and bist SS, +409.8 ps at shift SS (sign-off slack, 63 items); +31.7 ps at func SS in `make reports` with the flow's extraction | sign-off slack, `make reports` | yes |
+| hold at SS, TT and FF with 8 ps uncertainty | +4.9 ps at FF (bist), +23.6 ps at SS (sign-off slack); +5.2 ps at FF in `make reports` | sign-off slack, `make reports` | yes |
 | PCLK 100 MHz and TCK 25 MHz, asynchronous | every crossing synchronized and bounded to one clk period | sign-off crossings and exceptions | yes |
-| skew within clk at most 80 ps | 34.0 ps, port skew 20.2 ps (sign-off clocks); 34.5 ps at SS and 28.6 ps at FF over registers and SRAM clock pins (skew script) | sign-off clocks, skew script | yes |
-| SRAM clock pins at most 30 ps ahead of their registers (specification) | 13.6 to 23.3 ps at SS, 3.5 to 14.9 ps at FF | skew script | yes |
+| skew within clk at most 80 ps | 39.1 ps, port skew 29.6 ps (sign-off clocks); 41.5 ps at SS and 35.9 ps at FF over registers and SRAM clock pins (skew script) | sign-off clocks, skew script | yes |
+| SRAM clock pins at most 30 ps ahead of their registers (specification) | 11.6 to 20.3 ps at SS, 2.6 to 14.2 ps at FF | skew script | yes |
 | port budgets: stream 400 ps, AXI 550 ps, APB 4.5 ns, TAP 45%, scan 40%, in every mode | every port constrained and met in func, shift and bist | sign-off sdc (34 items), constrained and clocks | yes |
 | modes: functional, scan shift at 100 MHz, BIST at 1.0 GHz | three modes timed at SS, TT and FF | sign-off slack and corners | yes |
 | 8K60 throughput, 2.99 Gsamples/s | 3.914 Gsamples/s saturated over a 7680 x 64 frame, LANES = 4 | bench workload run, sign-off goal | yes |
 | first stripe-buffer write within 6 cycles of a beat at an idle block | 5 edges in every wake | latency bench | yes |
-| about 50,000 placed standard cells (an estimate), 11 SRAM macros | 74,378 placed cells (taps and end caps included, fill not), 11 macros | sign-off placement figures | size corrected in record 001 |
-| outline 2:1 at 54% utilization | 315.36 x 157.68 um (49,726 um2), frozen; 55.6% after routing | floorplan check, die-area goal | yes |
+| about 50,000 placed standard cells (an estimate), 11 SRAM macros | 73,811 placed cells (taps and end caps included, fill not), 11 macros | sign-off placement figures | size corrected in record 001 |
+| outline 2:1 at 54% utilization | 315.36 x 157.68 um (49,726 um2), frozen; 55.4% after routing | floorplan check, die-area goal | yes |
 | stream on west, AXI4 on east, APB and TAP on north | 85 pins west, 221 east, 123 north, on M4 and M5 | floorplan check, views check | yes |
 | signals M1 to M7, M8 and M9 power | no signal wire above M7, no router violation | sign-off routing | yes |
-| static IR drop 3% per rail at 1.25x full load, bumps at 50 um | full load VDD 1.83% (11.5 mV), VSS 1.62% (10.2 mV), so 2.29% and 2.02% at 1.25 times; BIST VDD 1.36%, VSS 1.37%; shift VDD 0.81%, VSS 0.79% (own solver) | sign-off ir, own solver | yes |
-| idle standard-cell power at most 15% of full load | 0.735 mW against 21.20 mW, 3.5% | sign-off power, ratio script | yes |
-| partial load (4K60, 8-bit out, grain on) at most 40% of full load | 7.717 mW, 36.4% | sign-off power, ratio script | yes |
-| at least 92% of flops behind clock gates | 92.7% (14,479 of 15,612) | own check on the routed netlist | yes |
+| static IR drop 3% per rail at 1.25x full load, bumps at 50 um | full load VDD 1.48% (9.3 mV), VSS 1.54% (9.7 mV), so 1.84% and 1.92% at 1.25 times; BIST VDD 1.38%, VSS 1.29%; shift VDD 0.81%, VSS 0.79% (own solver) | sign-off ir, own solver | yes |
+| idle standard-cell power at most 15% of full load | 0.630 mW against 19.862 mW, 3.2% | sign-off power, ratio script | yes |
+| partial load (4K60, 8-bit out, grain on) at most 40% of full load | 6.382 mW, 32.1% | sign-off power, ratio script | yes |
+| at least 92% of flops behind clock gates | 99.1% (15,477 of 15,612) | own check on the routed netlist | yes |
 | no SRAM enable toggles while idle | no enable or clock of the 11 macros moves in 10,000 idle cycles | idle run on the routed netlist | yes |
-| SLVT at most 32% of cells | 0% of 74,378 cells | own check on the routed DEF | yes |
+| SLVT at most 32% of cells | 0% of 73,811 cells | own check on the routed DEF | yes |
 | scan: 16 chains within one domain, longest at most 10% above the mean | 14 clk chains of 1,030 to 1,031 and 2 pclk chains of 552 flops, mean 970.6; 128 bits shift through each | scan chain check and shift bench | yes |
 | BIST on all 11 macros through the test port | March C- passes on the final netlist; a stuck bit in the offset store reads as fail bit 13 alone | `make bist-tap`, sign-off gate simulation | yes |
 | DRC and LVS | LVS passed; DRC passed on the 103 of 512 windows that the command draws | sign-off drc and lvs | yes, DRC sampled |
 
-Full-load power is 88.99 mW at SS, of which 67.80 mW is the SRAM estimate.
+Full-load power is 87.66 mW at SS, of which 67.80 mW is the SRAM estimate.
+
+Release 1.1 also had targets of its own against release 1.0, all met
+(run record 009):
+
+| Target of release 1.1 | 1.0 (signoff-4) | 1.1 (signoff-5) | Met |
+|---|---|---|---|
+| at least 98% of flops behind a clock gate | 92.7% | 99.1% | yes |
+| partial-load standard-cell power at most 34% of full load | 36.4% | 32.1% | yes |
+| idle standard-cell power below 0.735 mW | 0.735 mW | 0.630 mW | yes |
+| setup and hold slack of clk at most 20 ps below 1.0's | +34.7 ps, +6.0 ps | +37.1 ps, +4.9 ps | yes |
+
+## Releases
+
+Each release builds from its own commit: check it out, link `build/` to an
+empty folder and run `make signoff`.
+
+| Release | Commit | Signed off by | What changed |
+|---|---|---|---|
+| 1.0 | 5ee0b53 (layout from the RTL of 95584a9) | run signoff-4, `make signoff` at eff4b04; release run `make release` at 5ee0b53, SIGNOFF PASS (run record 008) | first signed-off design |
+| 1.1 | 72d26fa (layout route5 from the RTL of 8de50e8) | run signoff-5, `make signoff` at 8f8e786; release run at 72d26fa not ended yet (run record 009) | clock gates on the frame copy, on the SRAM wrappers' write data and on four pclk register groups; gate counters extended to them; no port behaves differently |
 
 ## Status
 
-Closed: the whole sign-off run and every own check pass at commit eff4b04
-(signoff-4), and the release run passes at commit 5ee0b53 (tag v1.0). The
-pending list is empty. The fix that let the run end was a
-shorter paced frame in the bench's workload run and `patience = 4` (run
-record 008): the routed netlist's gate simulation of the old 553 us run took
-about 40 minutes, at the command's time-out.
+Closed: the whole sign-off run and every own check pass at commit 8f8e786
+(signoff-5). The release run at commit 72d26fa has not ended yet. The
+pending list is empty.
 
 Open, or checked only in part:
 
 * DRC ran on the 103 of 512 windows that the sign-off command draws, not on
-  the whole die, and 78,839 markers in 15 rules that stock blocks break too
+  the whole die, and 77,669 markers in 16 rules that stock blocks break too
   were not judged. The SRAMs are black boxes, since the kit draws no macro
   layout. Their timing views are typical only, so SRAM paths at SS and FF and
   every SRAM power figure are estimates.
 * The rtl check's equivalence of the routed netlist with the RTL is not a
-  full proof: 561 of 48,520 compare points rest on 20,000 random cycles.
+  full proof: 108 of 48,520 compare points rest on 20,000 random cycles.
 * Mutants: the sign-off mutant check catches 28 of 30 in its main draw
-  (93.3%) and 19 of 20 in its control draw (95%). The main draw's survivors
-  are the back-end gate's `bist_active` term, which no port shows and which
-  the monitor `make bist-gate` catches, and `u_scale_prep.present` stuck at 1,
-  which changes no output because a lane reads a segment's slope only below
-  the last scaling point. The control draw's survivor is the case match of
-  plane 2 in `u_scale_prep` stuck at 1. It also writes the luma and Cb slopes
-  into the Cr table, but plane 2 comes last and rewrites all nine of its
-  segments, and no superblock is taken until the slopes are done, so no
-  output changes either.
+  (93.3%) and 19 of 20 in its control draw (95%), with the same survivors as
+  in release 1.0. The main draw's survivors are the back-end gate's
+  `bist_active` term, which no port shows and which the monitor
+  `make bist-gate` catches, and `u_scale_prep.present` stuck at 1, which
+  changes no output because a lane reads a segment's slope only below the
+  last scaling point. The control draw's survivor is the case match of plane
+  2 in `u_scale_prep` stuck at 1. It also writes the luma and Cb slopes into
+  the Cr table, but plane 2 comes last and rewrites all nine of its segments,
+  and no superblock is taken until the slopes are done, so no output changes
+  either. The new clock gates' enables drew no mutant that survived.
 * Shift power and the shift IR drop come from own runs, because the sign-off
   command takes activity only from a bench run, and the BIST power run uses
   a copy of the configuration with a fixed window (`doc/power.rst`).
-* The frame copy (207 flops), the template banks' write-data registers (512
-  flops) and the pclk register file still clock without a gate of their own
-  (`doc/power.rst`).
 * The full-load window is the paced 3840 x 64 frame (125 us). Its fill and
-  drain are a larger share than in the 248 us window of route3, which read
-  22.70 mW of standard cells where route4 reads 21.20 mW.
+  drain are a larger share than in the 248 us window of route3.
+* Still without a gate of their own: 26 flops on clk (the ungated wake group
+  and clk-side synchronizers), 66 on pclk (38 in the register file: bus
+  inputs, response, interrupt, command state, clear mask, interrupt enables
+  and template address; 26 of the crossings' handshake and synchronizers; the
+  reset synchronizer's 2) and 43 on tck. The shift-mode crossing from the command
+  register into the frame copy lost 57 ps against release 1.0 and keeps
+  0.41 ns of its 1 ns bound.
 
 ## Using the repository
 
