@@ -190,6 +190,9 @@ beside each whole run (``make power-runs``).
    * - mutants, main / control draw
      - 28 of 30 / 19 of 20
      - 28 of 30 / 19 of 20, the same three survivors
+   * - RTL coverage by the bench, lines / branches
+     - 98.1% / 96.6%
+     - 98.1% / 96.0%
    * - rtl check compare points on random cycles
      - 561 of 48,520
      - 108 of 48,520
@@ -252,4 +255,22 @@ What changed against route4 (run record 007):
 Release run
 ===========
 
-To be run on commit 72d26fa, which holds the record of signoff-5.
+``make release`` on a clean checkout of commit 72d26fa, which adds the record
+of signoff-5 to ``runs/signoff.csv``, rebuilt the layout equal byte for byte
+(netlist, DEF and SPEF) and ran the whole sign-off run under the release bars
+with 12 jobs in 84 minutes::
+
+  PASS  gatesim      24 of 24 items passed, 3617 s
+  PASS  power        5 of 5 items passed, 4327 s
+  PASS  ir           2 of 2 items passed, 4679 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  faults       3 of 3 items passed, 19 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS owr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+All 119 figures of its report equal those of signoff-5 except the bench's RTL
+simulation time (17.5 s against 17.4 s). The release run does not repeat the
+own checks, ``make reports``, the BIST and shift power runs or the power runs
+of partial load and idle; those come from signoff-5 and the route5 build named
+above, on the same layout. Release 1.0 stays buildable from its commit
+5ee0b53; this record does not rebuild it.

@@ -114,7 +114,7 @@ decided something are linked in the last column.
      - 008 Sign-off and release
    * - signoff-5
      - 8de50e8 (route5; bench and configuration of 1.0)
-     - route5 built from a clean checkout of 8f8e786, whole run SIGNOFF PASS; release run at 72d26fa
+     - route5 built from a clean checkout of 8f8e786, whole run SIGNOFF PASS; release run at 72d26fa (1.1) SIGNOFF PASS
      - +37.1 (sign-off)
      - 0
      - +4.9 (sign-off)

@@ -24,9 +24,11 @@ checkout of commit 8f8e786 with `build/` linked to an empty folder, built
 route5 (the RTL of commit 8de50e8) from synthesis to GDS and the hand-off
 views and ended with SIGNOFF PASS (29 checks passed; frozen, antenna,
 rebuilt, levels and record had nothing to judge) and every own check passing.
-The release run of 1.1, `make release` on commit 72d26fa, which adds the
-record of signoff-5, has not ended yet. The table gives the figures of
-signoff-5 and of the own checks beside it (run record "009 Release 1.1: clock
+The release run of 1.1, `make release` on a clean checkout of commit
+72d26fa, which adds the record of signoff-5, ended with SIGNOFF PASS under
+the release bars (30 checks passed, the record check among them), on a layout
+equal byte for byte to signoff-5's. The table gives the figures of signoff-5,
+which the release run's equal, and of the own checks beside signoff-5 (run record "009 Release 1.1: clock
 gates on the register groups"). The timing tables of the hand-off come from
 `make reports` and the BIST and shift power from the power targets, run on a
 build of the working tree of commit 8de50e8 whose netlist, DEF and parasitics
@@ -79,13 +81,13 @@ empty folder and run `make signoff`.
 | Release | Commit | Signed off by | What changed |
 |---|---|---|---|
 | 1.0 | 5ee0b53 (layout from the RTL of 95584a9) | run signoff-4, `make signoff` at eff4b04; release run `make release` at 5ee0b53, SIGNOFF PASS (run record 008) | first signed-off design |
-| 1.1 | 72d26fa (layout route5 from the RTL of 8de50e8) | run signoff-5, `make signoff` at 8f8e786; release run at 72d26fa not ended yet (run record 009) | clock gates on the frame copy, on the SRAM wrappers' write data and on four pclk register groups; gate counters extended to them; no port behaves differently |
+| 1.1 | 72d26fa (layout route5 from the RTL of 8de50e8) | run signoff-5, `make signoff` at 8f8e786; release run `make release` at 72d26fa, SIGNOFF PASS (run record 009) | clock gates on the frame copy, on the SRAM wrappers' write data and on four pclk register groups; gate counters extended to them; no port behaves differently |
 
 ## Status
 
 Closed: the whole sign-off run and every own check pass at commit 8f8e786
-(signoff-5). The release run at commit 72d26fa has not ended yet. The
-pending list is empty.
+(signoff-5), and the release run passes at commit 72d26fa. The pending list
+is empty.
 
 Open, or checked only in part:
 
