@@ -189,7 +189,8 @@ beside each whole run (``make power-runs``).
      - 3.914 Gsamples/s
    * - mutants, main / control draw
      - 28 of 30 / 19 of 20
-     - 28 of 30 / 19 of 20, the same three survivors
+     - 28 of 30 / 19 of 20, the same three survivors; three of the main draw
+       fell in the new gates' enables and clocks and were caught
    * - RTL coverage by the bench, lines / branches
      - 98.1% / 96.6%
      - 98.1% / 96.0%

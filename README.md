@@ -108,7 +108,8 @@ Open, or checked only in part:
   2 in `u_scale_prep` stuck at 1. It also writes the luma and Cb slopes into
   the Cr table, but plane 2 comes last and rewrites all nine of its segments,
   and no superblock is taken until the slopes are done, so no output changes
-  either. The new clock gates' enables drew no mutant that survived.
+  either. Three mutants of the main draw fell in the new gates' enables and
+  clocks, and the bench caught all three.
 * Shift power and the shift IR drop come from own runs, because the sign-off
   command takes activity only from a bench run, and the BIST power run uses
   a copy of the configuration with a fixed window (`doc/power.rst`).
