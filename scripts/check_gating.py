@@ -5,7 +5,7 @@ import argparse
 import sys
 from collections import defaultdict
 
-from netlist import FLOP, read_design
+from netlist import FLOP, SPARE_PREFIX, read_design
 
 MINIMUM_SHARE = 0.92
 EXAMPLES = 5
@@ -20,10 +20,17 @@ def main():
     # read the netlist
     print(f"check_gating: reading {arguments.netlist}")
     design = read_design(arguments.netlist)
-    flops = sorted(name for name, cell in design.cells.items() if FLOP.match(cell))
-    print(f"check_gating: {len(design.cells)} instances, {len(flops)} flops")
+    spares, used = design.spares()
+    flops = sorted(name for name, cell in design.cells.items() if FLOP.match(cell) and name not in spares)
+    print(f"check_gating: {len(design.cells) - len(spares)} instances, {len(flops)} flops")
     if not flops:
         raise ValueError("no flops found")
+
+    # leave out the idle spare flops, whose clock is tied low
+    spare_flops = [name for name in spares if FLOP.match(design.cells[name])]
+    print(f"check_gating: {len(spare_flops)} spare flops ({SPARE_PREFIX}*), not counted")
+    if used:
+        print(f"check_gating: {len(used)} spare cells drive logic and are counted, such as {used[0]}")
 
     # trace every flop clock to its source
     gated_by_source = defaultdict(int)

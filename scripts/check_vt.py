@@ -5,7 +5,7 @@ import argparse
 import sys
 from collections import Counter
 
-from netlist import FLOP, KIT_CELL, PHYSICAL_ONLY, read_design
+from netlist import FLOP, KIT_CELL, PHYSICAL_ONLY, SPARE_PREFIX, read_design
 
 MAXIMUM_SLVT_SHARE = 0.32
 EXAMPLES = 5
@@ -19,27 +19,37 @@ def main():
     # read the netlist or DEF
     print(f"check_vt: reading {arguments.design}")
     design = read_design(arguments.design)
+    spares, used = design.spares()
 
-    # sort instances into standard cells and macros
+    # sort instances into standard cells, idle spares and macros
     flavours = Counter()
     standard = []
+    spare_flavours = Counter()
     for instance, cell in design.cells.items():
         match = KIT_CELL.search(cell)
         if match:
-            if not PHYSICAL_ONLY.match(cell):
+            if instance in spares:
+                spare_flavours[match.group(1)] += 1
+            elif not PHYSICAL_ONLY.match(cell):
                 standard.append(instance)
                 flavours[match.group(1)] += 1
         elif not cell.startswith("fakeram"):
             raise ValueError(f"{instance} is of unknown cell {cell}")
-    print(f"check_vt: {len(standard)} standard cells, {len(design.cells) - len(standard)} macros and physical cells")
+    others = len(design.cells) - len(standard) - len(spares)
+    print(f"check_vt: {len(standard)} standard cells, {others} macros and physical cells")
     if not standard:
         raise ValueError("no standard cells found")
     for flavour in ("R", "L", "SL", "SRAM"):
         print(f"  {flavour:5} {flavours[flavour]:8d}")
+    print(f"check_vt: {len(spares)} spare cells ({SPARE_PREFIX}*), {spare_flavours['SL']} SLVT, not counted")
+    if used:
+        print(f"check_vt: {len(used)} spare cells drive logic and are counted, such as {used[0]}")
 
     # find the clock tree from every flop, clock gate and macro clock pin
     clock_cells = set()
     for instance, pins in design.pins.items():
+        if instance in spares:
+            continue
         for pin in ("CLK", "clk"):
             if pin in pins:
                 _, _, cells = design.trace_clock(design.input_net(instance, pin))

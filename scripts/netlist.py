@@ -8,6 +8,9 @@ CLOCK_GATE = re.compile(r"^ICG")
 CLOCK_REPEATER = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF|CLKBUF)")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
+# The spare clusters of the layout are known by this instance prefix.
+SPARE_PREFIX = "spare_"
+
 # Liberty is not read, so drivers are known by pin name. These are every
 # output pin of the kit's cells and of the fakeram macros.
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "IQ", "CON", "SN", "H", "L", "rd_out"}
@@ -21,12 +24,17 @@ TOKEN = re.compile(r"""
 """, re.VERBOSE | re.DOTALL)
 
 
+def is_spare(name):
+    return name.startswith(SPARE_PREFIX)
+
+
 class Design:
     def __init__(self):
         self.cells = {}
         self.pins = {}
         self.alias = {}
         self.driver = {}
+        self.ports = set()
 
     def net(self, name):
         while name in self.alias:
@@ -60,6 +68,46 @@ class Design:
         if not nets or nets[0] is None:
             return None
         return self.net(nets[0])
+
+    def spares(self):
+        """Split the spare cells into idle ones and ones in use.
+
+        A spare whose output reaches a port, a cell outside the spares or a spare in use
+        is in use, since an ECO has wired it into the logic, and it is counted as logic."""
+        names = {name for name in self.cells if is_spare(name)}
+        if not names:
+            return set(), []
+        outputs = {}
+        loads = {}
+        for instance, pins in self.pins.items():
+            for pin, nets in pins.items():
+                for net in nets:
+                    if net is None:
+                        continue
+                    net = self.net(net)
+                    if pin in OUTPUT_PINS:
+                        if instance in names:
+                            outputs.setdefault(instance, set()).add(net)
+                    else:
+                        loads.setdefault(net, set()).add(instance)
+        ports = {self.net(port) for port in self.ports}
+
+        # grow the set in use back from the logic, one spare stage at a time
+        used = set()
+        while True:
+            found = set()
+            for instance, nets in outputs.items():
+                if instance in used:
+                    continue
+                for net in nets:
+                    readers = loads.get(net, set())
+                    if net in ports or readers - names or readers & used:
+                        found.add(instance)
+                        break
+            if not found:
+                break
+            used |= found
+        return names - used, sorted(used)
 
     def trace_clock(self, net):
         """Walk a clock net back to its source, returning (gated, source, cells)."""
@@ -177,8 +225,16 @@ def read_verilog(path):
                 span = (int(body[1]), int(body[3]))
                 body = body[5:]
             for item in body:
-                if item != "," and span is not None:
+                if item == ",":
+                    continue
+                if span is not None:
                     widths[item] = span
+                if keyword in ("input", "output", "inout"):
+                    if span is None:
+                        design.ports.add(item)
+                    else:
+                        step = -1 if span[0] >= span[1] else 1
+                        design.ports.update(f"{item}[{i}]" for i in range(span[0], span[1] + step, step))
 
         # join nets that are assigned to each other
         elif keyword == "assign":
@@ -273,7 +329,10 @@ def read_def(path):
                 if len(group) != 4 or group[0] != "(" or group[3] != ")":
                     raise ValueError(f"cannot parse net {name}")
                 instance = group[1].replace("\\", "")
-                if instance in ("PIN", "*"):
+                if instance == "PIN":
+                    design.ports.add(name)
+                    continue
+                if instance == "*":
                     continue
                 design.connect(instance, group[2], [name])
     design.index_drivers()

@@ -10,6 +10,8 @@ import re
 import sys
 import tomllib
 
+from netlist import SPARE_PREFIX, is_spare
+
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 CLOCK_PORTS = ("clk", "pclk", "tck")
 CLASSES = ("clock", "registers", "logic")
@@ -19,6 +21,7 @@ BUFFER = re.compile(r"^(BUF|INV|CKINV|HB\d)")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 MACRO = re.compile(r"^fakeram")
 PORT_BUFFER = re.compile(r"^(input|output)\d+$")
+SPARE_UNIT = "spare cells"
 
 # A net with more loads than this (scan enable, resets) says nothing about where a cell belongs
 WIDE_NET = 64
@@ -235,10 +238,14 @@ def clock_network(instances, outputs):
 
 
 def attribute(instances, rows, units, network, below, loads):
+    # Spare cells form a unit of their own, and lend it to no neighbour below, since their
+    # leakage belongs in the totals but not in the unit of the logic round them.
     label = {}
     for name in rows:
-        unit = unit_of(name, units)
-        if unit and name not in network:
+        if name in network:
+            continue
+        unit = SPARE_UNIT if is_spare(name) else unit_of(name, units)
+        if unit:
             label[name] = unit
 
     # a clock cell belongs to the unit of nearly all registers below it
@@ -271,7 +278,7 @@ def attribute(instances, rows, units, network, below, loads):
                 if len(loads.get(net, ())) > WIDE_NET:
                     continue
                 for other, _ in loads.get(net, ()):
-                    if other != name and other in label and other not in network:
+                    if other != name and other in label and other not in network and label[other] != SPARE_UNIT:
                         votes[label[other]] += 1
             if votes:
                 changed[name] = votes.most_common(1)[0][0]
@@ -416,6 +423,9 @@ def main():
     for sram in sorted(srams, key=lambda entry: entry["instance"]):
         print(f"  {sram['instance']:40s} {sram['cell']:16s} Liberty {sram['liberty_mw']:.3f} mW, "
               f"added {sram['estimate_mw']:.3f} mW")
+    spare = unit_table.get(SPARE_UNIT, {"cells": 0, "total": 0.0})
+    print(f"  {spare['cells']} spare cells ({SPARE_PREFIX}*), {spare['total']:.3f} mW, "
+          f"in the totals as a unit of their own")
     if unattributed:
         print(f"  {len(unattributed)} cells not attributed to a unit, for example {', '.join(sorted(unattributed)[:5])}")
     if others:

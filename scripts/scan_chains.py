@@ -6,7 +6,7 @@ import re
 import sys
 from collections import Counter
 
-from netlist import FLOP, read_design
+from netlist import FLOP, SPARE_PREFIX, read_design
 
 CHAINS_PER_CLOCK = {"clk": 14, "pclk": 2}
 LENGTH_SPREAD = 0.10
@@ -109,10 +109,18 @@ def main():
     # read the netlist
     print(f"scan_chains: reading {arguments.netlist}")
     design = read_design(arguments.netlist)
-    scan_flops = sorted(name for name, cell in design.cells.items() if SCAN_FLOP.match(cell))
-    print(f"scan_chains: {len(design.cells)} instances, {len(scan_flops)} scan flops")
+    spares, used = design.spares()
+    scan_flops = sorted(name for name, cell in design.cells.items()
+                        if SCAN_FLOP.match(cell) and name not in spares)
+    print(f"scan_chains: {len(design.cells) - len(spares)} instances, {len(scan_flops)} scan flops")
     if not scan_flops:
         raise ValueError("no scan flops found")
+
+    # leave out the idle spare flops, which have no clock and join no chain
+    spare_flops = [name for name in spares if FLOP.match(design.cells[name])]
+    print(f"scan_chains: {len(spare_flops)} spare flops ({SPARE_PREFIX}*), not counted")
+    if used:
+        print(f"scan_chains: {len(used)} spare cells drive logic and are counted, such as {used[0]}")
 
     # find each scan flop's clock and scan enable
     failures = []
@@ -178,7 +186,7 @@ def main():
     # list flops left out of scan by clock
     plain = Counter()
     for name, cell in design.cells.items():
-        if FLOP.match(cell) and not SCAN_FLOP.match(cell):
+        if FLOP.match(cell) and not SCAN_FLOP.match(cell) and name not in spares:
             _, source, _ = design.trace_clock(design.input_net(name, "CLK"))
             plain[source] += 1
     for source, number in sorted(plain.items()):
