@@ -153,6 +153,14 @@ command = "python3 scripts/check_gating.py build/layout/final.v"
 says = "check_gating: FAIL"
 needs = ["build/layout/final.v"]
 
+# The first cluster stands alone at the foot of the westmost channel, so that its cells have no other within 30 um.
+[[fault]]
+name = "missing_spare_cluster"
+build = "sed -i '/^ *- spare_c000_/d' build/layout/final.def"
+command = "python3 scripts/check_spares.py build/layout/final.def"
+says = "check_spares: FAIL"
+needs = ["build/layout/final.def"]
+
 [[fault]]
 name = "slvt_heavy"
 build = "cp tests/cases/vt_slvt_heavy.def build/layout/final.def"
