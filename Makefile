@@ -81,7 +81,15 @@ $(LAYOUT)/4_global.def: $(LAYOUT)/global.sha
 	@echo "layout: global placement and scan stitching"
 	$(call layout,global_place,timed clocked)
 
-$(LAYOUT)/detail.sha: $(LAYOUT)/4_global.def flow/detail_place.tcl $(LAYOUT_COMMON)
+$(LAYOUT)/spares.sha: $(LAYOUT)/4_global.def flow/spares.tcl $(LAYOUT_COMMON)
+	$(stamp)
+
+$(LAYOUT)/4_spares.def: $(LAYOUT)/spares.sha
+	@echo "layout: spare cell clusters"
+	$(call layout,spares,timed clocked)
+	@grep "^spares:" $(LAYOUT)/spares.log
+
+$(LAYOUT)/detail.sha: $(LAYOUT)/4_spares.def flow/detail_place.tcl $(LAYOUT_COMMON)
 	$(stamp)
 
 $(LAYOUT)/5_place.def $(LAYOUT)/5_place.v &: $(LAYOUT)/detail.sha
@@ -170,6 +178,17 @@ SIGNOFF_POWER := $(BUILD)/signoff-power
 own-checks:
 	python3 scripts/check_gating.py $(SIM_NETLIST)
 	python3 scripts/check_vt.py $(CHECK_DEF)
+	python3 scripts/check_spares.py $(CHECK_DEF) --capacitance doc/decap_capacitance.csv
+
+# The spare map of the routed layout, committed for the next metal-only revision
+.PHONY: spare-map decap-capacitance
+spare-map: $(LAYOUT)/final.def
+	python3 scripts/check_spares.py $(LAYOUT)/final.def --map doc/spare_map.csv
+
+# The decap cells' capacitance and leakage at the three corners, from circuit simulation of the kit's netlists
+decap-capacitance:
+	@mkdir -p $(BUILD)/decap
+	python3 scripts/decap_capacitance.py --work $(BUILD)/decap --out doc/decap_capacitance.csv
 
 # Sign-off's power check on the idle and partial runs side by side, each over the window its bench run prints
 .PHONY: power-runs

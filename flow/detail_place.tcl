@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/platform.tcl
 
-read_db $::env(LAYOUT_DIR)/4_global.odb
+read_db $::env(LAYOUT_DIR)/4_spares.odb
 read_sdc $::env(SDC)
 set_routing_layers -signal $signal_layers
 

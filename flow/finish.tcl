@@ -12,8 +12,8 @@ set_propagated_clock [all_clocks]
 # Write the netlist without filler cells
 write_verilog $::env(LAYOUT_DIR)/final.v
 
-# Fill the rows with filler cells alone
-# Decap cells carry M1 shapes that could break spacing to the routed wires.
+# Fill the gaps that the decap cells left with filler cells
+# Decap cells go in before routing, since their M1 shapes could break spacing to wires routed without them.
 filler_placement [lmap master {FILLER FILLERxp5} { string cat $master _ASAP7_75t_* }]
 global_connect
 

@@ -37,6 +37,27 @@ if {$setup_slack < -20 || $hold_slack < -20} {
   error [format "global route leaves setup at %.1f ps and hold at %.1f ps" $setup_slack $hold_slack]
 }
 
+# Fill the free row space with decap cells, largest first, so that the router sees their shapes
+# The placer fills a gap exactly, and no mix of decap widths makes every gap, so filler cells close each one and are
+# taken out again. Gaps of up to three sites stay for the fill after routing.
+# The placer matches each gap's threshold voltage flavor, so every flavor's cells are offered.
+filler_placement -prefix DECAP_ [lmap master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  string cat $master _ASAP7_75t_*
+}]
+set decaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match DECAP_* [$inst getName]]} {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    } else {
+      incr decaps
+    }
+  }
+}
+puts "route: $decaps decap cells placed"
+global_connect
+check_placement
+
 # Route in detail
 detailed_route -output_drc $::env(LAYOUT_DIR)/7_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 

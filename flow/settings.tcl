@@ -31,3 +31,12 @@ set sync_first_stage *sync.meta*
 
 # Placement
 set place_density 0.62
+
+# Spare cells
+# A site keeps its cluster where any logic cell lies within reach, and gets a second one between grid points where
+# the logic is 1.3 times as dense as the mean.
+set spare_pitch_x 24.0
+set spare_pitch_y 22.0
+set spare_reach 30.0
+set spare_min_cells 1
+set spare_dense_ratio 1.3

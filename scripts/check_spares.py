@@ -157,11 +157,25 @@ def parse_component(words, number):
     return name, master, None, None, None
 
 
+def read_capacitance(path, corner):
+    table = {}
+    with open(path, newline="") as handle:
+        rows = csv.DictReader(line for line in handle if not line.startswith("#"))
+        for row in rows:
+            if row["corner"] == corner:
+                table[row["cell"]] = float(row["capacitance_ff"])
+    if not table:
+        raise ValueError(f"{path}: no rows for corner {corner}")
+    return table
+
+
 def main():
     parser = argparse.ArgumentParser(description="Spare cell clusters, their coverage, and decap share by region.")
     parser.add_argument("def_file", metavar="DEF", help="placed or routed DEF")
     parser.add_argument("--lef", action="append", help="LEF with cell and macro sizes (repeatable)")
     parser.add_argument("--map", metavar="OUT", help="write the spare map as CSV")
+    parser.add_argument("--capacitance", metavar="CSV", help="decap capacitance table, to sum the decaps by region")
+    parser.add_argument("--corner", default="SS", help="corner of the capacitance table (default SS)")
     arguments = parser.parse_args()
     started = time.time()
 
@@ -363,6 +377,20 @@ def main():
     print(f"decaps: {len(decaps)}")
     for master, count in sorted(decap_masters.items()):
         print(f"  {master:24} {count:8d}")
+
+    # add up the decap capacitance by region
+    if arguments.capacitance:
+        capacitance = read_capacitance(arguments.capacitance, arguments.corner)
+        missing = sorted(set(decap_masters) - set(capacitance))
+        if missing:
+            raise ValueError(f"no {arguments.corner} capacitance for {', '.join(missing)}")
+        totals = Counter()
+        for component in decaps:
+            _, y, _, _ = box(component)
+            totals[regions[0] if y >= edge - 1e-6 else regions[1]] += capacitance[component[1]]
+        for region in regions:
+            print(f"decap capacitance {region}: {totals[region] / 1000:.1f} pF at {arguments.corner}")
+        print(f"decap capacitance: {sum(totals.values()) / 1000:.1f} pF at {arguments.corner}")
 
     # write the spare map
     if arguments.map:
