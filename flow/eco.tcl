@@ -23,6 +23,7 @@ foreach inst [$block getInsts] {
 }
 
 # Make the change: the edits given, else a repair of setup and hold
+# Taking out the fill takes out the decap cells too, which go back in before the detailed route.
 remove_fillers
 global_route -start_incremental
 if {$::env(ECO_EDITS) ne ""} {
@@ -71,8 +72,19 @@ foreach net $touched {
 }
 puts "eco: [llength $touched] nets to route again"
 
-# Route the change, fill and connect the supplies
+# Put decap cells back into the free row space, as the routing stage does, ahead of the detailed route
 global_route -end_incremental
+filler_placement -prefix DECAP_ [lmap master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  string cat $master _ASAP7_75t_*
+}]
+foreach inst [$block getInsts] {
+  if {[string match DECAP_* [$inst getName]] && [string match FILLER* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+global_connect
+
+# Route the change, fill and connect the supplies
 detailed_route -output_drc $::env(LAYOUT_DIR)/eco/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 check_antennas -report_file $::env(LAYOUT_DIR)/eco/eco_antenna.rpt
 write_verilog $::env(LAYOUT_DIR)/eco/final.v
