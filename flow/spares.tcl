@@ -64,18 +64,9 @@ proc cells_near {x y radius} {
   return $count
 }
 
-# Lay the base grid over the core, off the macros
+# Run a column of sites up each channel between and beside the south row of macros
 lassign $core_box core_x0 core_y0 core_x1 core_y1
 set sites {}
-for {set y [expr {$core_y0 + $spare_pitch_y / 2}]} {$y < $core_y1} {set y [expr {$y + $spare_pitch_y}]} {
-  for {set x [expr {$core_x0 + $spare_pitch_x / 2}]} {$x < $core_x1} {set x [expr {$x + $spare_pitch_x}]} {
-    if {![in_macro $x $y 1.0]} {
-      lappend sites [list $x $y base]
-    }
-  }
-}
-
-# Run a column of sites up each channel between and beside the south row of macros
 set south_row [lmap box $macros { if {[lindex $box 1] < $core_y0 + 1.0} { set box } else continue }]
 set edges [list $core_x0]
 foreach box [lsort -real -index 0 $south_row] {
@@ -92,6 +83,21 @@ foreach {left right} $edges {
   for {set y [expr {$core_y0 + $spare_pitch_y / 2}]} {$y < $macro_top} {set y [expr {$y + $spare_pitch_y}]} {
     if {![in_macro $x $y 1.0]} {
       lappend sites [list $x $y channel]
+    }
+  }
+}
+
+# Lay the base grid over the core, off the macros and clear of the channel columns
+for {set y [expr {$core_y0 + $spare_pitch_y / 2}]} {$y < $core_y1} {set y [expr {$y + $spare_pitch_y}]} {
+  for {set x [expr {$core_x0 + $spare_pitch_x / 2}]} {$x < $core_x1} {set x [expr {$x + $spare_pitch_x}]} {
+    set near 0
+    foreach site $sites {
+      if {hypot([lindex $site 0] - $x, [lindex $site 1] - $y) < $spare_pitch_y / 2} {
+        set near 1
+      }
+    }
+    if {!$near && ![in_macro $x $y 1.0]} {
+      lappend sites [list $x $y base]
     }
   }
 }
@@ -119,7 +125,13 @@ for {set y $core_y0} {$y < $core_y1} {set y [expr {$y + $spare_pitch_y}]} {
     }
     set radius [expr {$spare_pitch_x / 2}]
     set density [expr {[cells_near $x $y $radius] / (3.14159 * $radius * $radius)}]
-    if {$density >= $spare_dense_ratio * $mean_density} {
+    set near 0
+    foreach site $kept {
+      if {hypot([lindex $site 0] - $x, [lindex $site 1] - $y) < $spare_pitch_y / 2} {
+        set near 1
+      }
+    }
+    if {!$near && $density >= $spare_dense_ratio * $mean_density} {
       lappend kept [list $x $y dense]
     }
   }
