@@ -180,10 +180,14 @@ own-checks:
 	python3 scripts/check_vt.py $(CHECK_DEF)
 	python3 scripts/check_spares.py $(CHECK_DEF) --capacitance doc/decap_capacitance.csv
 
-# The spare map of the routed layout, committed for the next metal-only revision
+# The spare map of the routed layout and its picture, committed for the next metal-only revision
+# The picture needs a Python with the klayout module.
+PYTHON_EXE ?= python3
 .PHONY: spare-map decap-capacitance
 spare-map: $(LAYOUT)/final.def
 	python3 scripts/check_spares.py $(LAYOUT)/final.def --map doc/spare_map.csv
+	$(PYTHON_EXE) scripts/spare_picture.py $(LAYOUT)/final.def doc/spare_map.csv doc/spares.png \
+	  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
 # The decap cells' capacitance and leakage at the three corners, from circuit simulation of the kit's netlists
 decap-capacitance:
