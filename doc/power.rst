@@ -50,8 +50,8 @@ no power window, and the sign-off configuration takes its window from the
 figures that a run prints. ``make power-bist`` therefore runs the checks with
 a copy of ``signoff/owr.toml`` that differs only in a fixed window on the
 first BIST pass (``BIST_FROM_NS`` and ``BIST_TO_NS``). The pass starts after
-16.1 us and ends before 23.8 us in the run's log on route3, route4 and
-route5. You must check the window against that log when the testbench
+16.1 us and ends before 23.8 us in the run's log on route3, route4, route5
+and route6. You must check the window against that log when the testbench
 changes.
 
 The BIST pass runs clk at 1 GHz, as in functional mode, and the power check
@@ -67,7 +67,7 @@ mostly the repeating 0011 pattern, so each scan flop toggles on about every
 second edge. ``flow/power_shift.tcl`` reads the routed database, its SPEF, the
 shift constraints and the dump in OpenSTA, and writes a table of every
 instance in the sign-off command's columns. The dump gives the activity of 97%
-of the pins on route5 (289,441 of 297,600, and 344 more are clock pins), where
+of the pins on route6 (292,398 of 300,557, and 304 more are clock pins), where
 the sign-off check asks for 95%.
 
 Where the power goes
@@ -88,7 +88,7 @@ router generated are given the unit of the named cells and nets around them.
 A clock-tree cell goes to a unit when at least 90% of the registers below it
 are in that unit, and otherwise to the row ``clock tree, several units``.
 Cells that cannot be attributed in this way are listed as ``unattributed``
-(1,587 cells on route5, most of them hold buffers that repair inserted on
+(1,862 cells on route6, most of them hold buffers that repair inserted on
 nets with no named neighbour).
 
 ``scripts/power_gates.py`` lists every clock gate with the registers whose
@@ -103,9 +103,9 @@ Partial-load margin
 
 At partial load the root gate stays open (the stager always holds part of a
 superblock) and the back-end gate is open on about 19% of the cycles, as the
-specification's Power section expects. On route5, the layout of release 1.1,
-the margin is 7.9 points (run signoff-5); it was 3.6 points on route4 (run
-signoff-4) and 1.3 points on route3.
+specification's Power section expects. On route6, the layout of release 1.2,
+the margin is 8.2 points (run signoff-6); it was 7.9 points on route5 (run
+signoff-5), 3.6 points on route4 (run signoff-4) and 1.3 points on route3.
 
 On route3, 1,515 flip-flops sat directly on the root branch ``clk_g`` without
 a gate of their own while most of them held still:
@@ -197,19 +197,30 @@ takes the same bump sources, wire and via resistance from the platform's
 stage of the flow (0.336 and 0.356 ohm per square). The sign-off command
 gives M8 and M9 the M7 value (0.401 ohm per square). To compare the two
 methods, the own run is also made on the full-load power, and both results
-are listed. On full load of route5 (run signoff-5) the own run reads 1.39%
-against the sign-off check's 1.48% on VDD and 1.46% against 1.54% on VSS. It
+are listed. On full load of route6 (run signoff-6) the own run reads 1.39%
+against the sign-off check's 1.47% on VDD and 1.46% against 1.54% on VSS. It
 finds the worst VSS point at the same place as the sign-off check (the offset
 store macro, ``u_offset.u_store.u_macro``), and the worst VDD point there too,
 where the sign-off check finds it at stripe bank 5 (``u_stripe_buf.g_bank[5]``).
 On route4 both methods found both rails' worst points in the clock tree near
 the middle of the die (1.74% against 1.83% on VDD). The own method reads 5 to
-6% low, so the shift drop of 0.81% would be about 0.86% by the sign-off
+6% low, so the shift drop of 0.82% would be about 0.87% by the sign-off
 method, well inside 2.4%.
 
 The SRAM estimate table gives each macro's Liberty figure in every mode and
 the estimate that is added to it. The Liberty figure falls with the clock
 (0.40 mW a macro at the 100 MHz shift clock), while the added estimate stays.
+
+Decoupling capacitance
+----------------------
+
+From release 1.2 decap cells fill the free row space. The Liberty has no view
+of them, so the power and IR figures leave them out. Their leakage is about
+1.1 uW at SS by circuit simulation, and they hold an estimated 252.6 pF at SS
+against the 220.5 pF that full load switches per cycle, 49.7 pF of it in the
+standard cells. ``doc/spares.rst`` gives the method and the figures by region.
+The IR drop check is static, so it does not show what the decap holds against
+the current steps of the clock gates.
 
 Rebuilding the tables
 ---------------------
@@ -247,11 +258,11 @@ Power by mode
 =======  ==================  ==============  ==========  ============  ===================  ==================
 Mode     Clock network (mW)  Registers (mW)  Logic (mW)  Leakage (mW)  Standard cells (mW)  SRAM estimate (mW)
 =======  ==================  ==============  ==========  ============  ===================  ==================
-full     9.266               5.877           4.354       0.365         19.862               67.802
-partial  3.381               1.579           1.014       0.408         6.382                67.579
-idle     0.122               0.033           0.000       0.475         0.630                37.918
-bist     5.108               2.154           2.653       0.428         10.344               62.789
-shift    2.211               2.705           1.621       0.283         6.820                40.891
+full     9.070               5.876           4.385       0.382         19.712               67.805
+partial  3.245               1.579           1.022       0.426         6.272                67.579
+idle     0.093               0.033           0.000       0.496         0.622                37.918
+bist     4.892               2.155           2.683       0.450         10.179               62.794
+shift    2.192               2.705           1.645       0.298         6.842                40.891
 =======  ==================  ==============  ==========  ============  ===================  ==================
 
 Standard-cell power against full load
@@ -260,8 +271,8 @@ Standard-cell power against full load
 =======  ===================  ==================  =====  ===========  ======
 Mode     Standard cells (mW)  Share of full load  Limit  Margin       Target
 =======  ===================  ==================  =====  ===========  ======
-idle     0.630                3.2%                15%    11.8 points  met
-partial  6.382                32.1%               40%    7.9 points   met
+idle     0.622                3.2%                15%    11.8 points  met
+partial  6.272                31.8%               40%    8.2 points   met
 =======  ===================  ==================  =====  ===========  ======
 
 Standard-cell power by unit
@@ -270,27 +281,28 @@ Standard-cell power by unit
 =========================  =========  ============  =========  =========  ==========
 Unit                       full (mW)  partial (mW)  idle (mW)  bist (mW)  shift (mW)
 =========================  =========  ============  =========  =========  ==========
-u_packer                   3.228      0.828         0.082      1.763      1.257
-u_tmpl                     2.692      0.855         0.092      2.948      1.062
-g_lane[0].u_lane           2.410      0.631         0.036      0.096      0.451
-g_lane[1].u_lane           1.807      0.458         0.029      0.074      0.328
-g_lane[3].u_lane           1.774      0.447         0.027      0.078      0.317
-g_lane[2].u_lane           1.751      0.457         0.027      0.083      0.318
-clock tree, several units  1.508      0.636         0.094      1.508      0.200
-u_raster_rd                1.256      0.322         0.032      0.468      0.544
-u_stripe_buf               1.052      0.535         0.017      1.905      0.394
-u_axi_wr                   0.663      0.145         0.025      0.259      0.351
-u_stager                   0.554      0.219         0.006      0.012      0.104
-u_scale_prep               0.370      0.340         0.025      0.268      0.353
-u_frame                    0.306      0.110         0.025      0.046      0.444
-u_offset                   0.207      0.201         0.010      0.296      0.187
-ports                      0.072      0.021         0.008      0.009      0.042
-u_mbist                    0.065      0.065         0.001      0.102      0.022
-unattributed               0.047      0.012         0.002      0.282      0.081
-u_clkrst                   0.035      0.036         0.032      0.074      0.009
-u_regs                     0.034      0.032         0.031      0.042      0.341
-u_cdc                      0.027      0.027         0.022      0.026      0.012
-u_tap                      0.005      0.005         0.005      0.005      0.005
+u_packer                   3.177      0.818         0.084      1.702      1.251
+u_tmpl                     2.693      0.866         0.101      2.968      1.070
+g_lane[0].u_lane           2.453      0.643         0.039      0.112      0.463
+g_lane[1].u_lane           1.821      0.463         0.031      0.087      0.334
+g_lane[3].u_lane           1.810      0.457         0.029      0.081      0.322
+g_lane[2].u_lane           1.766      0.460         0.028      0.090      0.320
+clock tree, several units  1.458      0.641         0.090      1.450      0.192
+u_raster_rd                1.276      0.328         0.034      0.461      0.549
+u_stripe_buf               0.982      0.457         0.017      1.904      0.394
+u_axi_wr                   0.642      0.141         0.025      0.240      0.349
+u_stager                   0.538      0.214         0.006      0.010      0.104
+u_scale_prep               0.335      0.303         0.026      0.237      0.351
+u_frame                    0.282      0.101         0.025      0.043      0.441
+u_offset                   0.201      0.195         0.010      0.299      0.187
+ports                      0.080      0.023         0.008      0.009      0.045
+u_mbist                    0.075      0.075         0.001      0.104      0.021
+unattributed               0.046      0.012         0.002      0.298      0.086
+u_regs                     0.032      0.029         0.028      0.040      0.341
+u_cdc                      0.021      0.021         0.013      0.019      0.010
+u_clkrst                   0.016      0.019         0.015      0.018      0.004
+u_tap                      0.006      0.006         0.006      0.006      0.006
+spare cells                0.001      0.001         0.001      0.001      0.002
 u_pclk_rst_sync            0.000      0.000         0.000      0.000      0.000
 =========================  =========  ============  =========  =========  ==========
 
@@ -300,27 +312,28 @@ Partial load by unit
 =========================  =====  ==========  ==============  ==========  ============  ============  =========  =========
 Unit                       Cells  Clock (mW)  Registers (mW)  Logic (mW)  Leakage (mW)  Partial (mW)  Full (mW)  Idle (mW)
 =========================  =====  ==========  ==============  ==========  ============  ============  =========  =========
-u_tmpl                     12855  0.375       0.186           0.221       0.074         0.855         2.692      0.092
-u_packer                   11237  0.386       0.255           0.110       0.076         0.828         3.228      0.082
-clock tree, several units  226    0.626       0.000           0.000       0.010         0.636         1.508      0.094
-g_lane[0].u_lane           5467   0.246       0.242           0.115       0.028         0.631         2.410      0.036
-u_stripe_buf               4364   0.348       0.105           0.068       0.014         0.535         1.052      0.017
-g_lane[1].u_lane           4245   0.173       0.166           0.097       0.023         0.458         1.807      0.029
-g_lane[2].u_lane           3912   0.174       0.166           0.097       0.021         0.457         1.751      0.027
-g_lane[3].u_lane           3888   0.162       0.166           0.098       0.021         0.447         1.774      0.027
-u_scale_prep               3044   0.302       0.003           0.011       0.024         0.340         0.370      0.025
-u_raster_rd                5126   0.135       0.083           0.076       0.029         0.322         1.256      0.032
-u_stager                   1153   0.141       0.055           0.018       0.005         0.219         0.554      0.006
-u_offset                   2089   0.163       0.027           0.002       0.009         0.201         0.207      0.010
-u_axi_wr                   2878   0.069       0.036           0.016       0.024         0.145         0.663      0.025
-u_frame                    6623   0.019       0.011           0.057       0.023         0.110         0.306      0.025
-u_mbist                    309    0.021       0.041           0.001       0.001         0.065         0.065      0.001
-u_clkrst                   157    0.016       0.017           0.002       0.001         0.036         0.035      0.032
-u_regs                     3653   0.014       0.004           0.001       0.013         0.032         0.034      0.031
-u_cdc                      148    0.009       0.018           0.000       0.000         0.027         0.027      0.022
-ports                      550    0.000       0.000           0.015       0.006         0.021         0.072      0.008
-unattributed               1587   0.000       0.000           0.010       0.002         0.012         0.047      0.002
-u_tap                      295    0.002       0.001           0.000       0.002         0.005         0.005      0.005
+u_tmpl                     12863  0.381       0.185           0.219       0.081         0.866         2.693      0.101
+u_packer                   11058  0.372       0.254           0.113       0.079         0.818         3.177      0.084
+g_lane[0].u_lane           5606   0.254       0.242           0.116       0.030         0.643         2.453      0.039
+clock tree, several units  191    0.632       0.000           0.000       0.009         0.641         1.458      0.090
+g_lane[1].u_lane           4339   0.174       0.166           0.099       0.024         0.463         1.821      0.031
+g_lane[2].u_lane           3934   0.177       0.165           0.096       0.022         0.460         1.766      0.028
+u_stripe_buf               4410   0.267       0.105           0.070       0.015         0.457         0.982      0.017
+g_lane[3].u_lane           3955   0.167       0.166           0.102       0.022         0.457         1.810      0.029
+u_raster_rd                5160   0.137       0.083           0.077       0.031         0.328         1.276      0.034
+u_scale_prep               3066   0.262       0.003           0.013       0.025         0.303         0.335      0.026
+u_stager                   1012   0.139       0.055           0.016       0.005         0.214         0.538      0.006
+u_offset                   2062   0.156       0.027           0.002       0.009         0.195         0.201      0.010
+u_axi_wr                   2937   0.065       0.036           0.016       0.024         0.141         0.642      0.025
+u_frame                    6435   0.014       0.011           0.053       0.024         0.101         0.282      0.025
+u_mbist                    301    0.032       0.042           0.001       0.001         0.075         0.075      0.001
+u_regs                     3721   0.011       0.004           0.001       0.014         0.029         0.032      0.028
+ports                      692    0.000       0.000           0.017       0.006         0.023         0.080      0.008
+u_cdc                      143    0.003       0.018           0.000       0.000         0.021         0.021      0.013
+u_clkrst                   82     0.000       0.017           0.002       0.000         0.019         0.016      0.015
+unattributed               1862   0.000       0.000           0.010       0.002         0.012         0.046      0.002
+u_tap                      294    0.003       0.001           0.000       0.002         0.006         0.006      0.006
+spare cells                1148   0.000       0.000           0.000       0.001         0.001         0.001      0.001
 u_pclk_rst_sync            5      0.000       0.000           0.000       0.000         0.000         0.000      0.000
 =========================  =====  ==========  ==============  ==========  ============  ============  =========  =========
 
@@ -330,15 +343,15 @@ SRAM estimates
 =====================================  ===============  =========  ============  =========  =========  ==========  ==========
 Instance                               Macro            full (mW)  partial (mW)  idle (mW)  bist (mW)  shift (mW)  Added (mW)
 =====================================  ===============  =========  ============  =========  =========  ==========  ==========
-u_offset.u_store.u_macro               fakeram7_256x32  2.817      2.818         0.129      2.320      0.399       1.500
-u_stripe_buf.g_bank[0].u_sram.u_macro  fakeram_256x128  2.856      2.828         0.129      2.422      0.399       3.500
-u_stripe_buf.g_bank[1].u_sram.u_macro  fakeram_256x128  2.851      2.827         0.129      2.403      0.399       3.500
-u_stripe_buf.g_bank[2].u_sram.u_macro  fakeram_256x128  2.826      2.821         0.129      2.324      0.399       3.500
+u_offset.u_store.u_macro               fakeram7_256x32  2.817      2.818         0.129      2.318      0.399       1.500
+u_stripe_buf.g_bank[0].u_sram.u_macro  fakeram_256x128  2.856      2.828         0.129      2.423      0.399       3.500
+u_stripe_buf.g_bank[1].u_sram.u_macro  fakeram_256x128  2.851      2.827         0.129      2.402      0.399       3.500
+u_stripe_buf.g_bank[2].u_sram.u_macro  fakeram_256x128  2.826      2.821         0.129      2.323      0.399       3.500
 u_stripe_buf.g_bank[3].u_sram.u_macro  fakeram_256x128  2.830      2.822         0.129      2.329      0.399       3.500
-u_stripe_buf.g_bank[4].u_sram.u_macro  fakeram_256x128  2.852      2.828         0.129      2.410      0.399       3.500
-u_stripe_buf.g_bank[5].u_sram.u_macro  fakeram_256x128  2.846      2.826         0.129      2.436      0.399       3.500
-u_tmpl.g_bank[0].u_bank.u_macro        fakeram_256x128  2.893      2.838         0.129      2.486      0.399       3.500
-u_tmpl.g_bank[1].u_bank.u_macro        fakeram_256x128  2.884      2.833         0.129      2.458      0.399       3.500
+u_stripe_buf.g_bank[4].u_sram.u_macro  fakeram_256x128  2.853      2.828         0.129      2.414      0.399       3.500
+u_stripe_buf.g_bank[5].u_sram.u_macro  fakeram_256x128  2.846      2.826         0.129      2.434      0.399       3.500
+u_tmpl.g_bank[0].u_bank.u_macro        fakeram_256x128  2.894      2.838         0.129      2.490      0.399       3.500
+u_tmpl.g_bank[1].u_bank.u_macro        fakeram_256x128  2.885      2.833         0.129      2.460      0.399       3.500
 u_tmpl.g_bank[2].u_bank.u_macro        fakeram_256x128  2.824      2.819         0.129      2.349      0.399       3.500
 u_tmpl.g_bank[3].u_bank.u_macro        fakeram_256x128  2.824      2.819         0.129      2.353      0.399       3.500
 =====================================  ===============  =========  ============  =========  =========  ==========  ==========
@@ -349,14 +362,14 @@ IR drop by mode
 =============  ====  ========  =========  =====================================  ==============  =================
 Mode           Rail  Drop (%)  Drop (mV)  Worst point                            At (um)         Figure from
 =============  ====  ========  =========  =====================================  ==============  =================
-func           VDD   1.48      9.30       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   sign-off ir check
-func           VSS   1.54      9.67       u_offset.u_store.u_macro               (150.5, 107.5)  sign-off ir check
-bist           VDD   1.38      8.71       clkbuf_3_1_0__016925_                  (131.2, 61.3)   sign-off ir check
-bist           VSS   1.29      8.11       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   sign-off ir check
-shift          VDD   0.81      5.13       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   own solver run
+func           VDD   1.47      9.29       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   sign-off ir check
+func           VSS   1.54      9.68       u_offset.u_store.u_macro               (150.5, 107.5)  sign-off ir check
+bist           VDD   1.33      8.40       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   sign-off ir check
+bist           VSS   1.29      8.10       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   sign-off ir check
+shift          VDD   0.82      5.13       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   own solver run
 shift          VSS   0.79      4.95       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   own solver run
 func, own run  VDD   1.39      8.75       u_offset.u_store.u_macro               (150.5, 107.9)  own solver run
-func, own run  VSS   1.46      9.21       u_offset.u_store.u_macro               (150.5, 107.5)  own solver run
+func, own run  VSS   1.46      9.22       u_offset.u_store.u_macro               (150.5, 107.5)  own solver run
 =============  ====  ========  =========  =====================================  ==============  =================
 
 IR drop at 1.25 times full load
@@ -365,7 +378,7 @@ IR drop at 1.25 times full load
 ====  =============  ==============  =========  ===========
 Rail  Full load (%)  1.25 times (%)  Limit (%)  Margin
 ====  =============  ==============  =========  ===========
-VDD   1.48           1.84            3.0        1.16 points
+VDD   1.47           1.84            3.0        1.16 points
 VSS   1.54           1.92            3.0        1.08 points
 ====  =============  ==============  =========  ===========
 
@@ -375,11 +388,11 @@ Runs
 =======  =====================================================================================================
 Mode     Run that made the figures
 =======  =====================================================================================================
-full     route5, run signoff-5 (make signoff at commit 8f8e786), sign-off power and ir checks on test=workload
-partial  route5, make power-runs beside run signoff-5, sign-off power check on test=partial
-idle     route5, make power-runs beside run signoff-5, sign-off power check on test=idle
-bist     route5, make power-bist on the build of commit 8de50e8 (same layout), first BIST pass of test=bist
-shift    route5, make power-shift on the build of commit 8de50e8 (same layout), IR by make ir-report
+full     route6, run signoff-6 (make signoff at commit 5b70768), sign-off power and ir checks on test=workload
+partial  route6, make power-runs beside run signoff-6, sign-off power check on test=partial
+idle     route6, make power-runs beside run signoff-6, sign-off power check on test=idle
+bist     route6, make power-bist on the build of commit 5b70768 (same layout), first BIST pass of test=bist
+shift    route6, make power-shift on the build of commit 5b70768 (same layout), IR by make ir-report
 =======  =====================================================================================================
 
 .. End of the generated tables.
