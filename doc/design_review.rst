@@ -77,8 +77,8 @@ First review
        busy, and the back-end gate enable after every cycle of an active
        March. An injected macro fault sets one fail bit.
      - passes: ``bist`` run, stuck bit in T3 sets its fail bit alone, on the RTL and, in the sign-off gate
-       simulation of route3, of route4 (run signoff-4, run record 008) and of route5 (run signoff-5, run
-       record 009), on the synthesized and routed netlists (four starts each). ``make bist-gate`` passes on the RTL with and without the stuck bit (104,865 busy cycles,
+       simulation of route3, of route4 (run signoff-4, run record 008), of route5 (run signoff-5, run
+       record 009) and of route6 (run signoff-6, run record 010), on the synthesized and routed netlists (four starts each). ``make bist-gate`` passes on the RTL with and without the stuck bit (104,865 busy cycles,
        neither enable ever low) and fails on the patches that take BIST out of the root's close condition or
        the back-end enable
    * - DR5
@@ -92,9 +92,9 @@ First review
        period less that latency.
      - Sign-off timing (clocks, port skew) at SS and FF, and the skew script
        after the clock tree.
-     - passes: sign-off clocks check (skew 39.1 ps, port skew 29.6 ps against 50) of route5 in run signoff-5 (run
-       record 009); route4 read 34.0 ps and 20.2 ps in run signoff-4 (run record 008), and route3 25.9 ps and
-       10.7 ps; 41.5 ps at SS over registers and SRAM clock pins by the skew script on route5
+     - passes: sign-off clocks check (skew 52.6 ps, port skew 20.9 ps against 50) of route6 in run signoff-6 (run
+       record 010); route5 read 39.1 ps and 29.6 ps in run signoff-5 (run record 009), route4 read 34.0 ps and 20.2 ps in run signoff-4 (run record 008), and route3 25.9 ps and
+       10.7 ps; 54.7 ps at SS over registers and SRAM clock pins by the skew script on route6
    * - DR6
      - VSS bumps offset by 25 um from a VDD array gave 18 VDD and 10 VSS
        bumps on 290 x 145 um, with no VSS along the south edge over the
@@ -118,8 +118,8 @@ First review
        ``+test=partial``, ratio at most 0.40. ``make gate-counters``:
        open-cycle counters of the root and both branch gates in
        ``+test=partial``, with the open cycles in which the unit had no work.
-     - passes on route5: partial load at 32.1% of full-load standard-cell power at SS (run signoff-5,
-       run record 009); route4 read 36.4% (run signoff-4) and route3 38.7% (run record 006).
+     - passes on route6: partial load at 31.8% of full-load standard-cell power at SS (run signoff-6,
+       run record 010); route5 read 32.1% (run signoff-5), route4 36.4% (run signoff-4) and route3 38.7% (run record 006).
        ``make gate-counters`` on the RTL over the 166,450-cycle window: root open 99.9%, stager 79.3%,
        back end 19.3%, no branch gate open for more than one cycle after its work ends, and no
        register-group gate open for more than one cycle with no load of its group
@@ -169,9 +169,10 @@ First review
        (about 2,000 cells).
      - Skew script over registers and macro clock pins, hold slack at FF in
        sign-off timing.
-     - passes: SRAM clocks 11.6 to 20.3 ps early at SS on route5 (skew script in run signoff-5, run record 009),
-       hold +5.2 ps at FF in ``make reports``, and the sign-off slack check passed with +4.9 ps of hold at FF
-       (run signoff-5); route4 had 13.6 to 23.3 ps and +6.0 ps (run records 007 and 008)
+     - passes: SRAM clocks 2.2 to 21.5 ps early at SS on route6 (skew script in run signoff-6, run record 010),
+       hold +9.9 ps at FF in ``make reports``, and the sign-off slack check passed with +9.2 ps of hold at FF
+       (run signoff-6); route5 had 11.6 to 20.3 ps and +4.9 ps (run record 009), route4 13.6 to 23.3 ps and
+       +6.0 ps (run records 007 and 008)
    * - DR13
      - The kit's SRAM model ORs writes into the array and drives X when
        ``ce_in`` is low. A design that reuses held read data, or a BIST that
@@ -282,7 +283,7 @@ The fixed plan was reviewed again and six more cases were found.
      - passes: sign-off IR on route3, VDD 1.55% (9.8 mV), VSS 1.57% (9.9 mV) (run record 006); route1 had read
        3.47% and 3.34%; on route4 VDD 1.83% (11.5 mV), VSS 1.62% (10.2 mV) at full load (run signoff-4, run
        record 008); on route5 VDD 1.48% (9.3 mV), VSS 1.54% (9.7 mV) at full load (run signoff-5, run record
-       009)
+       009); on route6 VDD 1.47% (9.3 mV), VSS 1.54% (9.7 mV) (run signoff-6, run record 010)
 
 
 Closure review
@@ -311,7 +312,7 @@ pass and changed.
        most 10% above all scan flops divided over the 16 chains (1,067
        flops at 15,530). Chains stay within one domain.
      - Scan chain check of the placed and the final netlist
-     - passes on route3, route4 and route5: longest chain 1,031 flops, mean 970.6
+     - passes on route3, route4, route5 and route6: longest chain 1,031 flops, mean 970.6
    * - DR16
      - Port budgets in some modes only. The limits gave stream and AXI
        ports budgets in func and bist and scan ports in shift only, while
@@ -322,7 +323,7 @@ pass and changed.
        AXI and scan ports have budgets in all three modes. The constraints
        already gave them.
      - Constraint items of the early and the whole sign-off run
-     - passes: 34 sdc items in the early run on route5's placement (CI), and the sdc check of route5 in run signoff-5 (run record 009)
+     - passes: 34 sdc items in the early run on route6's placement (CI), and the sdc check of route6 in run signoff-6 (run record 010)
    * - DR17
      - Die sized from the netlist. The floorplan derived the die from cell
        area at 54%, so any netlist change moved the outline.
@@ -331,4 +332,4 @@ pass and changed.
        49,730) and the floorplan takes it as given. Utilization is
        reported.
      - Die-area goal of the sign-off run, CI floorplan check
-     - passes: CI floorplan check (315.36 x 157.68 um); the die-area goal, 49,726 um2 against at most 49,730, in run signoff-5 (run record 009)
+     - passes: CI floorplan check (315.36 x 157.68 um); the die-area goal, 49,726 um2 against at most 49,730, in run signoff-6 (run record 010)

@@ -11,15 +11,16 @@ rules are in the interface specification (Adare-OWR interface), and the
 budgets behind the numbers below are derived in the Adare-OWR output writer
 specification.
 
-Unless a figure names another run, it comes from the routed layout route5,
-the layout of release 1.1 (the RTL of commit 8de50e8). The views, the BIST and
-TAP runs, the scan chains and the power and IR figures of full load, partial
-load and idle come from run signoff-5, ``make signoff`` on a clean checkout of
-commit 8f8e786, which ended with SIGNOFF PASS (run record "009 Release 1.1:
-clock gates on the register groups" in ``runs/``; this is called the route5
-hand-off build below). The BIST power comes from ``make power-bist`` on a
-build of the same layout from the working tree of commit 8de50e8. The layout,
-netlist and parasitics are equal byte for byte in both builds.
+Unless a figure names another run, it comes from the routed layout route6,
+the layout of release 1.2 (the RTL of commit 8de50e8, unchanged since release
+1.1, with spare cells and decap added in layout). The views, the BIST and TAP
+runs, the scan chains and the power and IR figures of full load, partial load
+and idle come from run signoff-6, ``make signoff`` on a clean checkout of
+commit 5b70768, which ended with SIGNOFF PASS (run record "010 Release 1.2:
+spare cells and decap in the base layers" in ``runs/``; this is called the
+route6 hand-off build below). The BIST power comes from ``make power-bist`` on
+a build of the same layout from the working tree of commit 5b70768. The
+layout, netlist and parasitics are equal byte for byte in both builds.
 
 Pins
 ====
@@ -58,7 +59,7 @@ east edges and on M5 on the north edge. The south edge has no pins.
      - macro row
 
 Your wires may use M1 to M7 up to the pins, because the block routes signals
-on M1 to M7 alone. M8 and M9 carry the block's power grid. The route5
+on M1 to M7 alone. M8 and M9 carry the block's power grid. The route6
 hand-off build read these sides and layers back from the LEF
 (``make views``).
 
@@ -91,9 +92,9 @@ on them, and chip timing should take them from the block's SDC.
 
 Each clock has its own tree inside the block. The Liberty views carry the
 insertion delay from the ``clk`` pin to the registers, so chip timing that
-uses them sees the tree. At zero input slew and a rising clock it is 370 to
-427 ps at SS, 274 to 322 ps at TT and 219 to 261 ps at FF (route5
-hand-off build, ``make views``). The ``pclk`` tree takes 178 to 194 ps at SS,
+uses them sees the tree. At zero input slew and a rising clock it is 354 to
+424 ps at SS, 263 to 311 ps at TT and 209 to 247 ps at FF (route6
+hand-off build, ``make views``). The ``pclk`` tree takes 191 to 207 ps at SS,
 where route4 took 101 to 115 ps, because release 1.1 puts the pclk register
 groups behind clock gates.
 
@@ -274,9 +275,9 @@ test again with bit 5 of word 200 of one macro's model stuck at 1
 (``BIST_STUCK``, the offset store by default). The last run passes only when
 every BIST result of the bench reads exactly that macro's fail bit and done.
 Each bench run of the BIST test makes 11 BIST runs (at an idle block, beside a
-waiting frame and beside START at eight delays). In the route5 hand-off
+waiting frame and beside START at eight delays). In the route6 hand-off
 build, ``make bist-tap`` gave the first three rows below, as it did on
-route4. The T2 row is from route3, because the hand-off build plants the
+route4 and route5. The T2 row is from route3, because the hand-off build plants the
 fault in the offset store only.
 
 .. list-table::
@@ -299,7 +300,7 @@ fault in the offset store only.
      - 0x0802 in all 11 runs (fail bit 11)
      - BENCH PASS, check PASS
 
-The first lines of the stuck run's log and its check on route5 read::
+The first lines of the stuck run's log and its check on route6 read::
 
    owr_tb.dut.u_offset.u_store.u_macro: bit 5 of word 200 stuck at 1
    [23811.3 ns] first run: BIST register 0x2002 after about 7680 ns
@@ -329,7 +330,7 @@ scan ports.
    * - Chains
      - Clock
      - Ports
-     - Length in route5
+     - Length in route6
    * - 14
      - clk
      - ``scan_in[13:0]``, ``scan_out[13:0]``
@@ -361,28 +362,30 @@ states of activity.
      - Standard-cell power at SS
    * - Full load
      - 8K60 10-bit, grain on all planes, AXI never stalled
-     - 19.86 mW
+     - 19.71 mW
    * - Partial load
      - 4K60 8-bit out, grain on
-     - 6.38 mW
+     - 6.27 mW
    * - Idle
      - clk running, root gate closed, no traffic
-     - 0.630 mW
+     - 0.622 mW
    * - BIST
      - all 11 macros accessed every cycle for 7,680 cycles
-     - 10.34 mW
+     - 10.18 mW
    * - Reset
      - every clock gate forced open while ``rst_n`` is asserted
      - not measured
 
-The full-load figure comes from the sign-off power check of run signoff-5,
+The full-load figure comes from the sign-off power check of run signoff-6,
 the partial and idle figures from the power runs beside it
 (``make power-runs``), and the BIST figure from ``make power-bist`` on the
 same layout, over the first BIST pass. At idle no macro enable or clock pin
-toggles (route5, ``make sram-idle`` in run signoff-5), and the macros draw only
+toggles (route6, ``make sram-idle`` in run signoff-6), and the macros draw only
 leakage. Release 1.0 (route4) drew 21.20, 7.72, 0.735 and 13.42 mW in these
-four states; release 1.1 gates the frame copy, the SRAM wrappers' write data
-and the pclk register groups.
+four states, and release 1.1 (route5) 19.86, 6.38, 0.630 and 10.34 mW; release
+1.1 gates the frame copy, the SRAM wrappers' write data and the pclk register
+groups. The decap cells of release 1.2 have no Liberty view and are not in
+these figures (about 1.1 uW of leakage at SS by circuit simulation).
 
 SRAM power is an estimate, because the kit's macros have no power view. The
 IR and power analyses take 3.5 mW for each 256x128 macro and 1.5 mW for the
@@ -420,9 +423,9 @@ If the chip's array falls elsewhere on the block, its M9 straps must be moved
 to the real bump columns and the IR analysis repeated.
 
 The block's static drop limit is 2.4% per rail at full load (3% at 1.25 times
-full-load power), or 15 mV at 0.63 V, measured from its bump pads. Route5
-reached 9.3 mV (1.48%) on VDD and 9.7 mV (1.54%) on VSS at full load in run
-signoff-5, and 8.7 mV on VDD and 8.1 mV on VSS in its BIST run. The drop in
+full-load power), or 15 mV at 0.63 V, measured from its bump pads. Route6
+reached 9.3 mV (1.47%) on VDD and 9.7 mV (1.54%) on VSS at full load in run
+signoff-6, and 8.4 mV on VDD and 8.1 mV on VSS in its BIST run. The drop in
 the package and above the pads adds to it and must come out of the chip's own
 share.
 
@@ -486,7 +489,7 @@ the LEF and the three Liberty views must have the same 429 ports with the same
 directions. The clock-to-output of every output must fall from SS to TT to FF,
 and each SDC must set its mode's clk period and ``scan_en``. The arcs it
 compares, at the smallest input slew and load of each table, late values, in
-the route5 hand-off build:
+the route6 hand-off build:
 
 .. list-table::
    :header-rows: 1
@@ -497,20 +500,24 @@ the route5 hand-off build:
      - ``lf_valid`` setup to clk
      - Outputs faster than the corner above
    * - SS
-     - 541.36 ps
-     - -70.57 ps
+     - 529.99 ps
+     - +1.61 ps
      - 
    * - TT
-     - 391.03 ps
-     - -75.33 ps
+     - 380.36 ps
+     - -23.78 ps
      - 211 of 211
    * - FF
-     - 306.86 ps
-     - -74.48 ps
+     - 296.54 ps
+     - -32.23 ps
      - 211 of 211
 
-Both arcs include the block's clock tree, which is why the setup is negative.
-On route4 the same arcs read 582.44 ps and -8.77 ps at SS. The route5 hand-off
-build extracted each corner's SPEF first, by the rule of ``make spef``, which
+Both arcs include the block's clock tree, which is why the setup is negative
+at TT and FF. At SS the ``lf_valid`` arc reads +1.61 ps, where route5 read
+-70.57 ps and route4 -8.77 ps. Its input path was placed anew on route6, and
+the finishing stage swapped two of its cells from LVT to RVT for hold, which
+slows it at SS. The arc was not traced further. The 400 ps budget of the
+stream inputs holds in every mode in the sign-off run. On route4 the clock to
+``axi_awvalid`` arc read 582.44 ps at SS. The route6 hand-off build extracted each corner's SPEF first, by the rule of ``make spef``, which
 ``make views`` calls. The three files came out alike, because the kit has one
 set of wire values, so the corners differ in cell delays alone.
