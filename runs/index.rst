@@ -122,3 +122,13 @@ decided something are linked in the last column.
      - 0
      - 26,242 um2 with macros, 55.4%
      - 009 Release 1.1: clock gates on the register groups
+   * - signoff-6
+     - 8de50e8 (route6; flow of 5b70768 with spare cells and decap)
+     - route6 built from a clean checkout of 5b70768, whole run SIGNOFF PASS; release run at 051d670 (1.2) not ended at this commit
+     - +32.2 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - none (15 edges over the derated capacity, all with free tracks)
+     - 0
+     - 26,605 um2 with macros, 55.8%
+     - 010 Release 1.2: spare cells and decap in the base layers

@@ -11,67 +11,81 @@ and an IEEE 1149.1 test port.
 ![Placed and routed layout](doc/layout.png)
 
 The picture, drawn by `flow/picture.tcl` (`make build/layout/final.png`, copied
-to `doc/layout.png`), shows the routed layout of route5, the layout of release
-1.1 built in run signoff-5, on the frozen outline of 315.36 x 157.68 um: the
+to `doc/layout.png`), shows the routed layout of route6, the layout of release
+1.2 built in run signoff-6, on the frozen outline of 315.36 x 157.68 um: the
 ten 256x128 macros stand along the south edge, stripe banks S0 to S5 and
 template banks T0 to T3 from west to east, and the 256x32 offset store sits
-above the joint of S5 and T0.
+above the joint of S5 and T0. Decap cells fill the free row space, and 82
+clusters of spare cells stand among the logic, as `doc/spares.png` shows
+(`make spare-map`, with the map in `doc/spare_map.csv` and the description in
+`doc/spares.rst`).
 
 ## Targets and results
 
-**Signed off, release 1.1.** Run signoff-5, `make signoff` on a clean
-checkout of commit 8f8e786 with `build/` linked to an empty folder, built
-route5 (the RTL of commit 8de50e8) from synthesis to GDS and the hand-off
-views and ended with SIGNOFF PASS (29 checks passed; frozen, antenna,
-rebuilt, levels and record had nothing to judge) and every own check passing.
-The release run of 1.1, `make release` on a clean checkout of commit
-72d26fa, which adds the record of signoff-5, ended with SIGNOFF PASS under
-the release bars (30 checks passed, the record check among them), on a layout
-equal byte for byte to signoff-5's. The table gives the figures of signoff-5,
-which the release run's equal, and of the own checks beside signoff-5 (run record "009 Release 1.1: clock
-gates on the register groups"). The timing tables of the hand-off come from
-`make reports` and the BIST and shift power from the power targets, run on a
-build of the working tree of commit 8de50e8 whose netlist, DEF and parasitics
-are equal byte for byte to those of signoff-5. SRAM power rests on the
-specification's estimates of 3.5 mW per 256x128 and 1.5 mW per 256x32 macro,
-because the kit's macros have a typical view only.
+**Signed off, release 1.2.** Run signoff-6, `make signoff` on a clean
+checkout of commit 5b70768 with `build/` linked to an empty folder, built
+route6 (the RTL of commit 8de50e8, unchanged since release 1.1) from synthesis
+to GDS and the hand-off views and ended with SIGNOFF PASS (29 checks
+passed; frozen, antenna, rebuilt, levels and record had nothing to judge) and
+every own check passing. The release run of 1.2, `make release` on a clean checkout of commit 051d670, which adds the record of signoff-6, had not ended at this commit. The table gives the figures of
+signoff-6 and of the own checks beside it (run record "010 Release 1.2: spare
+cells and decap in the base layers"). The timing tables of the hand-off come
+from `make reports` and the BIST and shift power from the power targets, run
+on a build of the working tree of commit 5b70768 whose netlist, DEF and
+parasitics are equal byte for byte to those of signoff-6. SRAM power rests on
+the specification's estimates of 3.5 mW per 256x128 and 1.5 mW per 256x32
+macro, because the kit's macros have a typical view only.
 
-| Target (from the requirements) | Measured on route5 (release 1.1) | Source | Met |
+| Target (from the requirements) | Measured on route6 (release 1.2) | Source | Met |
 |---|---|---|---|
-| clk 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty, in func, shift and bist | +37.1 ps at func and bist SS, +409.8 ps at shift SS (sign-off slack, 63 items); +31.7 ps at func SS in `make reports` with the flow's extraction | sign-off slack, `make reports` | yes |
-| hold at SS, TT and FF with 8 ps uncertainty | +4.9 ps at FF (bist), +23.6 ps at SS (sign-off slack); +5.2 ps at FF in `make reports` | sign-off slack, `make reports` | yes |
+| clk 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty, in func, shift and bist | +32.2 ps at func and bist SS, +381.9 ps at shift SS (sign-off slack, 63 items); +23.3 ps at func SS in `make reports` with the flow's extraction | sign-off slack, `make reports` | yes |
+| hold at SS, TT and FF with 8 ps uncertainty | +9.2 ps at FF (an SRAM address pin, every mode), +24.2 ps at SS (sign-off slack); +9.9 ps at FF in `make reports` | sign-off slack, `make reports` | yes |
 | PCLK 100 MHz and TCK 25 MHz, asynchronous | every crossing synchronized and bounded to one clk period | sign-off crossings and exceptions | yes |
-| skew within clk at most 80 ps | 39.1 ps, port skew 29.6 ps (sign-off clocks); 41.5 ps at SS and 35.9 ps at FF over registers and SRAM clock pins (skew script) | sign-off clocks, skew script | yes |
-| SRAM clock pins at most 30 ps ahead of their registers (specification) | 11.6 to 20.3 ps at SS, 2.6 to 14.2 ps at FF | skew script | yes |
+| skew within clk at most 80 ps | 52.6 ps, port skew 20.9 ps (sign-off clocks); 54.7 ps at SS and 28.7 ps at FF over registers and SRAM clock pins (skew script) | sign-off clocks, skew script | yes |
+| SRAM clock pins at most 30 ps ahead of their registers (specification) | 2.2 to 21.5 ps at SS, -0.2 to 8.9 ps at FF | skew script | yes |
 | port budgets: stream 400 ps, AXI 550 ps, APB 4.5 ns, TAP 45%, scan 40%, in every mode | every port constrained and met in func, shift and bist | sign-off sdc (34 items), constrained and clocks | yes |
 | modes: functional, scan shift at 100 MHz, BIST at 1.0 GHz | three modes timed at SS, TT and FF | sign-off slack and corners | yes |
 | 8K60 throughput, 2.99 Gsamples/s | 3.914 Gsamples/s saturated over a 7680 x 64 frame, LANES = 4 | bench workload run, sign-off goal | yes |
 | first stripe-buffer write within 6 cycles of a beat at an idle block | 5 edges in every wake | latency bench | yes |
-| about 50,000 placed standard cells (an estimate), 11 SRAM macros | 73,811 placed cells (taps and end caps included, fill not), 11 macros | sign-off placement figures | size corrected in record 001 |
-| outline 2:1 at 54% utilization | 315.36 x 157.68 um (49,726 um2), frozen; 55.4% after routing | floorplan check, die-area goal | yes |
+| about 50,000 placed standard cells (an estimate), 11 SRAM macros | 75,276 placed cells (74,128 functional and 1,148 spare; taps, end caps, fill and decap not counted), 11 macros | sign-off placement figures | size corrected in record 001 |
+| outline 2:1 at 54% utilization | 315.36 x 157.68 um (49,726 um2), frozen; 55.8% after routing | floorplan check, die-area goal | yes |
 | stream on west, AXI4 on east, APB and TAP on north | 85 pins west, 221 east, 123 north, on M4 and M5 | floorplan check, views check | yes |
 | signals M1 to M7, M8 and M9 power | no signal wire above M7, no router violation | sign-off routing | yes |
-| static IR drop 3% per rail at 1.25x full load, bumps at 50 um | full load VDD 1.48% (9.3 mV), VSS 1.54% (9.7 mV), so 1.84% and 1.92% at 1.25 times; BIST VDD 1.38%, VSS 1.29%; shift VDD 0.81%, VSS 0.79% (own solver) | sign-off ir, own solver | yes |
-| idle standard-cell power at most 15% of full load | 0.630 mW against 19.862 mW, 3.2% | sign-off power, ratio script | yes |
-| partial load (4K60, 8-bit out, grain on) at most 40% of full load | 6.382 mW, 32.1% | sign-off power, ratio script | yes |
+| static IR drop 3% per rail at 1.25x full load, bumps at 50 um | full load VDD 1.47% (9.3 mV), VSS 1.54% (9.7 mV), so 1.84% and 1.92% at 1.25 times; BIST VDD 1.33%, VSS 1.29%; shift VDD 0.82%, VSS 0.79% (own solver) | sign-off ir, own solver | yes |
+| idle standard-cell power at most 15% of full load | 0.622 mW against 19.712 mW, 3.2% | sign-off power, ratio script | yes |
+| partial load (4K60, 8-bit out, grain on) at most 40% of full load | 6.272 mW, 31.8% | sign-off power, ratio script | yes |
 | at least 92% of flops behind clock gates | 99.1% (15,477 of 15,612) | own check on the routed netlist | yes |
 | no SRAM enable toggles while idle | no enable or clock of the 11 macros moves in 10,000 idle cycles | idle run on the routed netlist | yes |
-| SLVT at most 32% of cells | 0% of 73,811 cells | own check on the routed DEF | yes |
+| SLVT at most 32% of cells | 0% of 74,128 functional cells, and of the 1,148 spare cells | own check on the routed DEF | yes |
 | scan: 16 chains within one domain, longest at most 10% above the mean | 14 clk chains of 1,030 to 1,031 and 2 pclk chains of 552 flops, mean 970.6; 128 bits shift through each | scan chain check and shift bench | yes |
 | BIST on all 11 macros through the test port | March C- passes on the final netlist; a stuck bit in the offset store reads as fail bit 13 alone | `make bist-tap`, sign-off gate simulation | yes |
 | DRC and LVS | LVS passed; DRC passed on the 103 of 512 windows that the command draws | sign-off drc and lvs | yes, DRC sampled |
 
-Full-load power is 87.66 mW at SS, of which 67.80 mW is the SRAM estimate.
+Full-load power is 87.52 mW at SS, of which 67.80 mW is the SRAM estimate.
 
-Release 1.1 also had targets of its own against release 1.0, all met
-(run record 009):
+Release 1.2 has targets of its own, all met (run record 010):
 
-| Target of release 1.1 | 1.0 (signoff-4) | 1.1 (signoff-5) | Met |
+| Target of release 1.2 | 1.1 (signoff-5) | 1.2 (signoff-6) | Met |
 |---|---|---|---|
-| at least 98% of flops behind a clock gate | 92.7% | 99.1% | yes |
-| partial-load standard-cell power at most 34% of full load | 36.4% | 32.1% | yes |
-| idle standard-cell power below 0.735 mW | 0.735 mW | 0.630 mW | yes |
-| setup and hold slack of clk at most 20 ps below 1.0's | +34.7 ps, +6.0 ps | +37.1 ps, +4.9 ps | yes |
+| spare gates and flops at least 1% of the functional standard cells | none | 984 of 74,128, 1.33% (82 clusters) | yes |
+| every functional cell within 30 um of a complete spare cluster | none | 18.9 um at worst | yes |
+| decap over at least half of the logic band's free row area | 0% | 96.0% (11,888 of 12,381 um2); channels 96.0% | yes |
+| hold margin of 1.1 kept (+4.9 ps at FF, `lf_valid` into `u_clkrst`) | +4.9 ps | +9.2 ps at FF (an SRAM address pin); `lf_valid` into `u_clkrst.lf_seen` +11.4 ps (bist FF) | yes |
+| outline 315.36 x 157.68 um at 54%, 56% after routing | 55.4% | 55.8% after routing | yes |
+
+The decap cells hold an estimated 252.6 pF at SS (291.0 pF at TT), from
+circuit simulation of the kit's decap netlists, against 220.5 pF that full
+load switches per cycle (P / (V<sup>2</sup> f) at SS, SRAM estimate included)
+and 49.7 pF for the standard cells alone (`doc/spares.rst`).
+
+Release 1.1's targets against release 1.0 are met again:
+
+| Target of release 1.1 | 1.0 (signoff-4) | 1.1 (signoff-5) | 1.2 (signoff-6) | Met |
+|---|---|---|---|---|
+| at least 98% of flops behind a clock gate | 92.7% | 99.1% | 99.1% | yes |
+| partial-load standard-cell power at most 34% of full load | 36.4% | 32.1% | 31.8% | yes |
+| idle standard-cell power below 0.735 mW | 0.735 mW | 0.630 mW | 0.622 mW | yes |
+| setup and hold slack of clk at most 20 ps below 1.0's | +34.7 ps, +6.0 ps | +37.1 ps, +4.9 ps | +32.2 ps, +9.2 ps | yes |
 
 ## Releases
 
@@ -82,25 +96,28 @@ empty folder and run `make signoff`.
 |---|---|---|---|
 | 1.0 | 5ee0b53 (layout from the RTL of 95584a9) | run signoff-4, `make signoff` at eff4b04; release run `make release` at 5ee0b53, SIGNOFF PASS (run record 008) | first signed-off design |
 | 1.1 | 72d26fa (layout route5 from the RTL of 8de50e8) | run signoff-5, `make signoff` at 8f8e786; release run `make release` at 72d26fa, SIGNOFF PASS (run record 009) | clock gates on the frame copy, on the SRAM wrappers' write data and on four pclk register groups; gate counters extended to them; no port behaves differently |
+| 1.2 | 051d670 (layout route6 from the RTL of 8de50e8) | run signoff-6, `make signoff` at 5b70768; release run `make release` at 051d670 not ended at this commit (run record 010) | 82 spare cell clusters and decap in the free row space; hold of the port paths under 10 ps at FF raised by threshold-voltage swaps; no RTL change |
 
 ## Status
 
-Closed: the whole sign-off run and every own check pass at commit 8f8e786
-(signoff-5), and the release run passes at commit 72d26fa. The pending list
-is empty.
+Closed: the whole sign-off run and every own check pass at commit 5b70768
+(signoff-6). The release run at commit 051d670 had not ended at this commit. The pending list is empty.
 
 Open, or checked only in part:
 
 * DRC ran on the 103 of 512 windows that the sign-off command draws, not on
-  the whole die, and 77,669 markers in 16 rules that stock blocks break too
+  the whole die, and 78,783 markers in 16 rules that stock blocks break too
   were not judged. The SRAMs are black boxes, since the kit draws no macro
   layout. Their timing views are typical only, so SRAM paths at SS and FF and
-  every SRAM power figure are estimates.
+  every SRAM power figure are estimates. The worst hold path of release 1.2
+  ends at an SRAM address pin (+9.2 ps at FF), so it is an estimate too.
 * The rtl check's equivalence of the routed netlist with the RTL is not a
-  full proof: 108 of 48,520 compare points rest on 20,000 random cycles.
+  full proof: 564 of 48,520 compare points rest on 20,000 random cycles
+  (108 on route5). `make equivalence` proves the placed netlist, spare cells
+  included, equal to the RTL.
 * Mutants: the sign-off mutant check catches 28 of 30 in its main draw
-  (93.3%) and 19 of 20 in its control draw (95%), with the same survivors as
-  in release 1.0. The main draw's survivors are the back-end gate's
+  (93.3%) and 19 of 20 in its control draw (95%), with the survivors of
+  releases 1.0 and 1.1. The main draw's survivors are the back-end gate's
   `bist_active` term, which no port shows and which the monitor
   `make bist-gate` catches, and `u_scale_prep.present` stuck at 1, which
   changes no output because a lane reads a segment's slope only below the
@@ -108,8 +125,18 @@ Open, or checked only in part:
   2 in `u_scale_prep` stuck at 1. It also writes the luma and Cb slopes into
   the Cr table, but plane 2 comes last and rewrites all nine of its segments,
   and no superblock is taken until the slopes are done, so no output changes
-  either. Three mutants of the main draw fell in the new gates' enables and
-  clocks, and the bench caught all three.
+  either.
+* Two more mutants would survive by reasoning, though the sign-off draw does
+  not hold them and they were not run: the pclk reset synchronizer's first
+  stage without its reset, which releases the pclk reset one edge early, and a first-stage reset value of 1 in a clk-side
+  synchronizer, which passes a one-cycle pulse after reset. The locked bench
+  checks neither the release edge nor the first cycle after reset, so it
+  lacks the tests that would catch them.
+* The open-cycle counters of the root and branch gates and the check that
+  BIST holds the root gate open are own monitors on the RTL
+  (`make gate-counters`, `make bist-gate`), outside the locked bench, which
+  has no assertion of either.
+* Partial load keeps 2.2 points below release 1.1's target of 34% (31.8%).
 * Shift power and the shift IR drop come from own runs, because the sign-off
   command takes activity only from a bench run, and the BIST power run uses
   a copy of the configuration with a fixed window (`doc/power.rst`).
@@ -119,9 +146,19 @@ Open, or checked only in part:
   and clk-side synchronizers), 66 on pclk (38 in the register file: bus
   inputs, response, interrupt, command state, clear mask, interrupt enables
   and template address; 26 of the crossings' handshake and synchronizers; the
-  reset synchronizer's 2) and 43 on tck. The shift-mode crossing from the command
-  register into the frame copy lost 57 ps against release 1.0 and keeps
-  0.41 ns of its 1 ns bound.
+  reset synchronizer's 2) and 43 on tck. The shift-mode crossing from the
+  command register into the frame copy keeps +381.9 ps (0.38 ns of its 1 ns
+  bound), 28 ps less than on route5.
+* Spare cells and decap: no dynamic drop analysis was run, so the decap
+  figures give stored charge, not the droop that it holds. The decap
+  capacitance (252.6 pF at SS) and leakage (about 1.1 uW) come from circuit
+  simulation of the kit's netlists, since the Liberty has no decap view, and
+  the leakage is not in the sign-off power figures. The spare flops have no
+  scan input and join no chain. The spare map must be written again
+  (`make spare-map`) whenever the layout is rebuilt.
+* Clock skew within clk rose from 39.1 to 52.6 ps (sign-off clocks) and
+  setup fell from +37.1 to +32.2 ps on the new placement. The cause of the
+  skew change was not traced. Both keep their limits.
 
 ## Using the repository
 
@@ -139,12 +176,14 @@ what it needs.
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner and the SDC of each mode, in `build/layout/views`, checked against each other |
 | `make reports` | timing of func, shift and bist at SS, TT and FF with the tables of `doc/handoff.rst` and the worst paths |
 | `make power-bist power-shift power-report ir-report power-doc` | power and IR drop by mode, class and unit for `doc/power.rst` |
+| `make spare-map`, `make decap-capacitance` | the spare map and its picture from the routed DEF, and the decap cells' capacitance and leakage by circuit simulation, for `doc/spares.rst` |
 | `make bist-tap`, `make power`, `make sram-idle`, `make skew`, `make scan-shift`, `make gate-counters`, `make bist-gate` | one of the own checks (see `tests/README.rst`) |
 | `make synth`, `make place`, `make cts`, `make route`, `make final`, `make gds` | one stage and those before it; a stage is redone only when the content of its inputs changes |
 
 Build outputs go to `build/`, which you may link to a folder elsewhere. The
 documents are in `doc/`: the specification, the interface (ports, registers
 and the outcome wherever two requests meet), the design review, the
-integration notes, the hand-off timing and the power and IR report. `runs/`
+integration notes, the hand-off timing, the power and IR report, and the
+spare cells and decap (`doc/spares.rst`). `runs/`
 holds the table of layout runs and a record of each run that decided
 something.
