@@ -257,6 +257,29 @@ What changed against route5:
   +381.9 ps in the sign-off run, 28 ps less than on route5, with 0.38 ns of
   its 1 ns bound kept.
 
+Release run
+===========
+
+``make release`` on a clean checkout of commit 051d670, which adds the record
+of signoff-6 to ``runs/signoff.csv``, rebuilt the layout equal byte for byte
+(netlist, DEF and SPEF) and ran the whole sign-off run under the release bars
+with 12 jobs in 106 minutes, beside the CI run of commit 466d0b9::
+
+  PASS  gatesim      24 of 24 items passed, 3830 s
+  PASS  power        5 of 5 items passed, 5666 s
+  PASS  ir           2 of 2 items passed, 5935 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  faults       4 of 4 items passed, 54 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS owr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+All 119 figures of its report equal those of signoff-6 except the bench's RTL
+simulation time (21.5 s against 16.0 s). The release run does not repeat the
+own checks, ``make reports``, the BIST and shift power runs or the power runs
+of partial load and idle; those come from signoff-6 and the build of the
+working tree of 5b70768 named above, on the same layout. Releases 1.0 and 1.1
+stay buildable from their commits; this record does not rebuild them.
+
 Unchecked and open
 ==================
 

@@ -27,7 +27,10 @@ checkout of commit 5b70768 with `build/` linked to an empty folder, built
 route6 (the RTL of commit 8de50e8, unchanged since release 1.1) from synthesis
 to GDS and the hand-off views and ended with SIGNOFF PASS (29 checks
 passed; frozen, antenna, rebuilt, levels and record had nothing to judge) and
-every own check passing. The release run of 1.2, `make release` on a clean checkout of commit 051d670, which adds the record of signoff-6, had not ended at this commit. The table gives the figures of
+every own check passing. The release run of 1.2, `make release` on a clean checkout of commit
+051d670, which adds the record of signoff-6, ended with SIGNOFF PASS under
+the release bars (30 checks passed, the record check among them), on a layout
+equal byte for byte to signoff-6's. The table gives the figures of
 signoff-6 and of the own checks beside it (run record "010 Release 1.2: spare
 cells and decap in the base layers"). The timing tables of the hand-off come
 from `make reports` and the BIST and shift power from the power targets, run
@@ -96,12 +99,12 @@ empty folder and run `make signoff`.
 |---|---|---|---|
 | 1.0 | 5ee0b53 (layout from the RTL of 95584a9) | run signoff-4, `make signoff` at eff4b04; release run `make release` at 5ee0b53, SIGNOFF PASS (run record 008) | first signed-off design |
 | 1.1 | 72d26fa (layout route5 from the RTL of 8de50e8) | run signoff-5, `make signoff` at 8f8e786; release run `make release` at 72d26fa, SIGNOFF PASS (run record 009) | clock gates on the frame copy, on the SRAM wrappers' write data and on four pclk register groups; gate counters extended to them; no port behaves differently |
-| 1.2 | 051d670 (layout route6 from the RTL of 8de50e8) | run signoff-6, `make signoff` at 5b70768; release run `make release` at 051d670 not ended at this commit (run record 010) | 82 spare cell clusters and decap in the free row space; hold of the port paths under 10 ps at FF raised by threshold-voltage swaps; no RTL change |
+| 1.2 | 051d670 (layout route6 from the RTL of 8de50e8) | run signoff-6, `make signoff` at 5b70768; release run `make release` at 051d670, SIGNOFF PASS (run record 010) | 82 spare cell clusters and decap in the free row space; hold of the port paths under 10 ps at FF raised by threshold-voltage swaps; no RTL change |
 
 ## Status
 
 Closed: the whole sign-off run and every own check pass at commit 5b70768
-(signoff-6). The release run at commit 051d670 had not ended at this commit. The pending list is empty.
+(signoff-6). The release run passes at commit 051d670. The pending list is empty.
 
 Open, or checked only in part:
 
