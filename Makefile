@@ -183,11 +183,16 @@ own-checks:
 # The spare map of the routed layout and its picture, committed for the next metal-only revision
 # The picture needs a Python with the klayout module.
 PYTHON_EXE ?= python3
-.PHONY: spare-map decap-capacitance
+.PHONY: spare-map decap-capacitance cell-kinds
 spare-map: $(LAYOUT)/final.def
 	python3 scripts/check_spares.py $(LAYOUT)/final.def --map doc/spare_map.csv
 	$(PYTHON_EXE) scripts/spare_picture.py $(LAYOUT)/final.def doc/spare_map.csv doc/spares.png \
 	  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+# Cells by kind (functional, spare, decap, tap, end cap, filler, macro) and utilization with and without spares
+# and decap, as run record 010 gives them
+cell-kinds: $(CHECK_DEF)
+	python3 scripts/cell_kinds.py $(CHECK_DEF)
 
 # The decap cells' capacitance and leakage at the three corners, from circuit simulation of the kit's netlists
 decap-capacitance:
@@ -234,6 +239,7 @@ check-cases:
 	  --netlist tests/cases/views_mixed_corners/owr.v --lib slow=tests/cases/views_mixed_corners/owr_slow.lib \
 	  --lib fast=tests/cases/views_mixed_corners/owr_fast.lib
 	! python3 scripts/power_breakdown.py tests/cases/power_breakdown_short_row
+	! python3 scripts/cell_kinds.py tests/cases/cell_kinds_unknown.def
 	! python3 scripts/power_tables.py --mode full=tests/cases/power_ir_high/full.json \
 	  partial=tests/cases/power_ir_high/partial.json idle=tests/cases/power_ir_high/idle.json \
 	  --ir func=tests/cases/power_ir_high/func_ir.json --runs full=case

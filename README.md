@@ -179,7 +179,7 @@ what it needs.
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner and the SDC of each mode, in `build/layout/views`, checked against each other |
 | `make reports` | timing of func, shift and bist at SS, TT and FF with the tables of `doc/handoff.rst` and the worst paths |
 | `make power-bist power-shift power-report ir-report power-doc` | power and IR drop by mode, class and unit for `doc/power.rst` |
-| `make spare-map`, `make decap-capacitance` | the spare map and its picture from the routed DEF, and the decap cells' capacitance and leakage by circuit simulation, for `doc/spares.rst` |
+| `make spare-map`, `make decap-capacitance`, `make cell-kinds` | the spare map and its picture from the routed DEF, the decap cells' capacitance and leakage by circuit simulation, for `doc/spares.rst`, and the routed DEF's cells by kind with utilization with and without spares and decap |
 | `make bist-tap`, `make power`, `make sram-idle`, `make skew`, `make scan-shift`, `make gate-counters`, `make bist-gate` | one of the own checks (see `tests/README.rst`) |
 | `make synth`, `make place`, `make cts`, `make route`, `make final`, `make gds` | one stage and those before it; a stage is redone only when the content of its inputs changes |
 
