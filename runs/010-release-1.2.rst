@@ -123,6 +123,27 @@ Targets of release 1.2
      - 55.4%
      - 55.8%
      - yes
+   * - setup and hold slack of clk each at most 10 ps below 1.1's, neither
+       below zero
+     - +37.1 ps, +4.9 ps
+     - +32.2 ps (4.9 ps below), +9.2 ps
+     - yes
+   * - idle standard-cell power below 0.735 mW, the leakage of spares and
+       decap counted
+     - 0.630 mW
+     - 0.623 mW: 0.622 mW from the idle power run, spare cells' leakage in
+       it, and 1.1 uW of decap leakage at SS (``doc/spares.rst``)
+     - yes
+   * - static IR drop at full load at most 0.1 points above 1.1's on either
+       rail
+     - VDD 1.48%, VSS 1.54%
+     - VDD 1.47%, VSS 1.54%
+     - yes
+   * - no router violation, and no DRC marker of a judged rule in the windows
+       that the command draws
+     - none; none in 103 of 512 windows
+     - none; none in 103 of 512 windows
+     - yes
 
 The decap cells hold 252.6 pF at SS, and full load switches 220.5 pF a cycle
 (P / (V\ :sup:`2` f) with 87.517 mW, 0.63 V and 1 GHz), 49.7 pF of it in the
@@ -130,8 +151,10 @@ standard cells (``doc/spares.rst``). The sign-off command counts the spare
 cells in ``placed_cells`` (75,276 = 74,128 functional and 1,148 spare) and
 leaves decap, filler and tap cells out of it and out of ``cell_area_um2``.
 
-Every target of releases 1.0 and 1.1 is met again; the README's tables give
-them.
+Each 1.1 figure above comes from signoff-5 and its own checks, each 1.2
+figure from signoff-6, the idle power run beside it and, for the decap
+leakage, ``make decap-capacitance``. Every target of releases 1.0 and 1.1 is
+met again; the README's tables give them.
 
 Before and after
 ================
@@ -220,6 +243,80 @@ at SS, while the latest stayed near 466 ps; the cause within the tree was not
 traced. The rtl check leaves more compare points to random cycles, 564 of
 them in lane 0's ``s1_avg_high`` and similar adders, which is not a proof of
 those points.
+
+Cells by kind
+=============
+
+``make cell-kinds`` (``scripts/cell_kinds.py``) sorts the cells of the routed
+DEF by kind and sums their area from the kit's LEF. The core is the extent of
+the rows, 311.04 x 153.36 um (47,701.1 um\ :sup:`2`); utilization counts
+functional cells, taps, end caps and macros over it, then adds spares, decap
+and filler. Route5 is the ``make final`` build of a clean checkout of commit
+72d26fa (release 1.1), route6 the build of the release run below; both were
+counted on 2026-12-22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Kind
+     - 1.1 cells
+     - 1.1 area, um\ :sup:`2`
+     - 1.2 cells
+     - 1.2 area, um\ :sup:`2`
+   * - functional
+     - 73,811
+     - 11,846.5
+     - 74,128
+     - 11,876.3
+   * - spare (82 clusters, tie cells included)
+     - 0
+     - 0
+     - 1,148
+     - 145.9
+   * - decap
+     - 0
+     - 0
+     - 73,800
+     - 17,901.5
+   * - tap / end cap
+     - 1,753 / 4,642
+     - 51.1 / 135.4
+     - 1,753 / 4,642
+     - 51.1 / 135.4
+   * - filler
+     - 655,927
+     - 18,822.5
+     - 36,107
+     - 745.4
+   * - SRAM macros
+     - 11
+     - 14,395.9
+     - 11
+     - 14,395.9
+   * - utilization: functional, taps, end caps, macros
+     - 55.4%
+     -
+     - 55.5%
+     -
+   * - with spares / with spares and decap
+     - 55.4% / 55.4%
+     -
+     - 55.8% / 93.3%
+     -
+   * - with filler too
+     - 94.9%
+     -
+     - 94.9%
+     -
+
+Of the 317 more functional cells of 1.2, 52 are hold buffers; the rest were
+not sorted further. The 5.1% of the core that even the filler leaves is
+neither row nor macro: the space between the macros and the rows around
+them. The sign-off command's ``placed_cells`` and ``cell_area_um2``
+count functional and spare cells (75,276 and 12,022.2 um\ :sup:`2`) and
+leave out taps, end caps, decap and filler; its utilization, 55.8%, is the
+second step above.
 
 Worst paths
 ===========

@@ -75,6 +75,10 @@ Release 1.2 has targets of its own, all met (run record 010):
 | decap over at least half of the logic band's free row area | 0% | 96.0% (11,888 of 12,381 um2); channels 96.0% | yes |
 | hold margin of 1.1 kept (+4.9 ps at FF, `lf_valid` into `u_clkrst`) | +4.9 ps | +9.2 ps at FF (an SRAM address pin); `lf_valid` into `u_clkrst.lf_seen` +11.4 ps (bist FF) | yes |
 | outline 315.36 x 157.68 um at 54%, 56% after routing | 55.4% | 55.8% after routing | yes |
+| setup and hold slack of clk each at most 10 ps below 1.1's, neither below zero | +37.1 ps, +4.9 ps | +32.2 ps (4.9 ps below), +9.2 ps | yes |
+| idle standard-cell power below 0.735 mW, leakage of spares and decap counted | 0.630 mW | 0.623 mW (0.622 mW from the idle power run, spares in it, and 1.1 uW decap leakage at SS from `make decap-capacitance`) | yes |
+| static IR drop at full load at most 0.1 points above 1.1's on either rail | VDD 1.48%, VSS 1.54% | VDD 1.47%, VSS 1.54% | yes |
+| no router violation, no DRC marker of a judged rule in the windows drawn | none; none in 103 of 512 windows | none; none in 103 of 512 windows | yes |
 
 The decap cells hold an estimated 252.6 pF at SS (291.0 pF at TT), from
 circuit simulation of the kit's decap netlists, against 220.5 pF that full
