@@ -374,8 +374,35 @@ All 119 figures of its report equal those of signoff-6 except the bench's RTL
 simulation time (21.5 s against 16.0 s). The release run does not repeat the
 own checks, ``make reports``, the BIST and shift power runs or the power runs
 of partial load and idle; those come from signoff-6 and the build of the
-working tree of 5b70768 named above, on the same layout. Releases 1.0 and 1.1
-stay buildable from their commits; this record does not rebuild them.
+working tree of 5b70768 named above, on the same layout.
+
+``make release`` ran again on a clean checkout of commit 4956fad, which adds
+the cells-by-kind table above and the missing target rows to this record and
+``make cell-kinds`` to the Makefile, and changes no input of the layout. With
+12 jobs it took 36 minutes, beside a CI run of the same commit (9 of 9
+passed)::
+
+  PASS  rtl          7 of 7 items passed, 1061 s
+  PASS  drc          3 of 3 items passed, 1558 s
+  PASS  mutants      2 of 2 items passed, 1827 s
+  PASS  power        5 of 5 items passed, 1871 s
+  PASS  ir           2 of 2 items passed, 1982 s
+  PASS  faults       4 of 4 items passed, 12 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS owr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its 16 figures equal those of signoff-6 in ``runs/signoff.csv`` (setup slack
+0.032226 ns, hold slack 0.009232 ns, 87.5174 mW, 615,374 um of wire). Its DEF
+and SPEF are equal byte for byte to those of a ``make final`` build of commit
+1b47f33 made the same day (DEF SHA-256 ``696a67c652af69e8``, SPEF
+``e8ed3015092b9c5c``, first 16 digits); the cells-by-kind table counts that
+layout. Its rtl check left 108 of 48,520 compare points to random cycles,
+against 564 in signoff-6, so the number that the check proves varies from run
+to run and those points are not proved.
+
+Release 1.1 stays buildable from its commit: ``make final`` on a clean
+checkout of 72d26fa rebuilt route5 with 73,811 functional cells and 765,677
+vias, as in signoff-5. Release 1.0 was not rebuilt for this record.
 
 Unchecked and open
 ==================

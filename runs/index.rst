@@ -124,7 +124,7 @@ decided something are linked in the last column.
      - 009 Release 1.1: clock gates on the register groups
    * - signoff-6
      - 8de50e8 (route6; flow of 5b70768 with spare cells and decap)
-     - route6 built from a clean checkout of 5b70768, whole run SIGNOFF PASS; release run at 051d670 (1.2) SIGNOFF PASS
+     - route6 built from a clean checkout of 5b70768, whole run SIGNOFF PASS; release runs at 051d670 and 4956fad (1.2) SIGNOFF PASS
      - +32.2 (sign-off)
      - 0
      - +9.2 (sign-off)

@@ -27,10 +27,11 @@ checkout of commit 5b70768 with `build/` linked to an empty folder, built
 route6 (the RTL of commit 8de50e8, unchanged since release 1.1) from synthesis
 to GDS and the hand-off views and ended with SIGNOFF PASS (29 checks
 passed; frozen, antenna, rebuilt, levels and record had nothing to judge) and
-every own check passing. The release run of 1.2, `make release` on a clean checkout of commit
-051d670, which adds the record of signoff-6, ended with SIGNOFF PASS under
-the release bars (30 checks passed, the record check among them), on a layout
-equal byte for byte to signoff-6's. The table gives the figures of
+every own check passing. The release run of 1.2, `make release` on a clean
+checkout of commit 4956fad, which holds the record of signoff-6 and run record
+010, ended with SIGNOFF PASS under the release bars (30 checks passed, the
+record check's 18 among them), as the first release run at commit 051d670
+had; its 16 recorded figures equal signoff-6's. The table gives the figures of
 signoff-6 and of the own checks beside it (run record "010 Release 1.2: spare
 cells and decap in the base layers"). The timing tables of the hand-off come
 from `make reports` and the BIST and shift power from the power targets, run
@@ -103,12 +104,15 @@ empty folder and run `make signoff`.
 |---|---|---|---|
 | 1.0 | 5ee0b53 (layout from the RTL of 95584a9) | run signoff-4, `make signoff` at eff4b04; release run `make release` at 5ee0b53, SIGNOFF PASS (run record 008) | first signed-off design |
 | 1.1 | 72d26fa (layout route5 from the RTL of 8de50e8) | run signoff-5, `make signoff` at 8f8e786; release run `make release` at 72d26fa, SIGNOFF PASS (run record 009) | clock gates on the frame copy, on the SRAM wrappers' write data and on four pclk register groups; gate counters extended to them; no port behaves differently |
-| 1.2 | 051d670 (layout route6 from the RTL of 8de50e8) | run signoff-6, `make signoff` at 5b70768; release run `make release` at 051d670, SIGNOFF PASS (run record 010) | 82 spare cell clusters and decap in the free row space; hold of the port paths under 10 ps at FF raised by threshold-voltage swaps; no RTL change |
+| 1.2 | 4956fad (layout route6 from the RTL of 8de50e8) | run signoff-6, `make signoff` at 5b70768; release runs `make release` at 051d670 and at 4956fad, SIGNOFF PASS (run record 010) | 82 spare cell clusters and decap in the free row space; hold of the port paths under 10 ps at FF raised by threshold-voltage swaps; no RTL change |
 
 ## Status
 
 Closed: the whole sign-off run and every own check pass at commit 5b70768
-(signoff-6). The release run passes at commit 051d670. The pending list is empty.
+(signoff-6). The release run passes at commit 4956fad, as at 051d670 before
+it. The pending list is empty. `make final` on a clean checkout of 72d26fa
+rebuilds route5 of release 1.1 (73,811 functional cells and 765,677 vias, as
+in signoff-5); release 1.0 was not rebuilt in release 1.2's runs.
 
 Open, or checked only in part:
 
@@ -119,8 +123,9 @@ Open, or checked only in part:
   every SRAM power figure are estimates. The worst hold path of release 1.2
   ends at an SRAM address pin (+9.2 ps at FF), so it is an estimate too.
 * The rtl check's equivalence of the routed netlist with the RTL is not a
-  full proof: 564 of 48,520 compare points rest on 20,000 random cycles
-  (108 on route5). `make equivalence` proves the placed netlist, spare cells
+  full proof: 564 of 48,520 compare points rest on 20,000 random cycles in
+  signoff-6 and 108 in the release run at 4956fad on the same layout (108 on
+  route5), so the number proved varies from run to run. `make equivalence` proves the placed netlist, spare cells
   included, equal to the RTL.
 * Mutants: the sign-off mutant check catches 28 of 30 in its main draw
   (93.3%) and 19 of 20 in its control draw (95%), with the survivors of
