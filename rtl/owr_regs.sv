@@ -37,7 +37,7 @@ module owr_regs
   input  logic [4:0]   sticky
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4F57_5201;
+  localparam logic [31:0] ID_VALUE = 32'h4F57_5202;
 
   // name the command bits
   localparam int CMD_START = 0;

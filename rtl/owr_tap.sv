@@ -37,7 +37,7 @@ module owr_tap (
   localparam logic [3:0]  IR_BIST = 4'b1000;
   localparam logic [3:0]  IR_IDCODE = 4'b1110;
   localparam logic [3:0]  IR_CAPTURE = 4'b0001;
-  localparam logic [31:0] IDCODE_VALUE = 32'h10A7_E001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h20A7_E001;
 
   tap_state_t  state;
   tap_state_t  state_next;

@@ -420,8 +420,8 @@ module owr_tb;
   localparam logic [11:0] REG_TMPL_DATA3 = 12'h21C;
   localparam logic [11:0] REG_TMPL_CTRL = 12'h220;
 
-  localparam logic [31:0] ID_VALUE = 32'h4F575201;
-  localparam logic [31:0] IDCODE_VALUE = 32'h10A7E001;
+  localparam logic [31:0] ID_VALUE = 32'h4F575202;
+  localparam logic [31:0] IDCODE_VALUE = 32'h20A7E001;
 
   localparam int STATUS_BUSY = 0;
   localparam int STATUS_TMPL_VALID = 1;
