@@ -46,6 +46,7 @@ LEF_FILES = (
     "fakeram7_256x32.lef",
 )
 
+OUTPUT_PINS = {"Y", "QN", "H", "L"}
 SPARE_NAME = re.compile(r"spare_c(\d{3})_([A-Za-z0-9]+)")
 KIT_CELL = re.compile(r"_ASAP7_75t_[A-Z]+$")
 DECAP = re.compile(r"^DECAPx")
@@ -139,6 +140,23 @@ def read_def(path):
     if layout["die"] is None:
         raise ValueError("no DIEAREA statement")
     return layout
+
+
+def read_spare_pins(path):
+    """Net on each pin of each spare cell, from the connections at the head of every NETS entry."""
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)
+    if not match:
+        raise ValueError("no NETS section")
+    pins = defaultdict(dict)
+    for entry in re.finditer(r"^\s*-\s+(\S+)((?:\s*\(\s*\S+\s+\S+\s*\))*)", match.group(1), re.M):
+        net = unescape(entry.group(1))
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.group(2)):
+            instance = unescape(instance)
+            if instance.startswith("spare_"):
+                pins[instance][pin] = net
+    return pins
 
 
 def parse_component(words, number):
@@ -255,7 +273,28 @@ def main():
 
     failures = []
 
+    # find the spares that a metal change has taken: an input off the cluster's tie-low net, or an output in use
+    # A tie cell whose net also reaches a logic cell is noted, and still counts as a tie.
+    spare_pins = read_spare_pins(arguments.def_file)
+    used = set()
+    shared_ties = set()
+    for component in spares:
+        name, number, kind = component[0], component[5], component[6]
+        pins = spare_pins.get(name, {})
+        if kind in TIE_KINDS:
+            continue
+        low = f"spare_c{number}_lo"
+        if any(net != low for pin, net in pins.items() if pin not in OUTPUT_PINS) or \
+                any(pin in OUTPUT_PINS for pin in pins):
+            used.add(name)
+    for instance, pins in spare_pins.items():
+        for net in pins.values():
+            if re.fullmatch(r"spare_c\d{3}_(lo|hi)", net):
+                shared_ties.add(net)
+    print(f"spares in use: {len(used)}{': ' + ', '.join(sorted(used)) if used else ''}")
+
     # group the spares into clusters and check each one
+    # A cluster with a spare in use is partly used: it stays in the map, but only its free kinds cover the logic.
     clusters = defaultdict(dict)
     for component in spares:
         clusters[component[5]][component[6]] = component
@@ -271,20 +310,21 @@ def main():
                 problems.append(f"{kind} is {component[1]}")
         if problems:
             faults.append(f"c{number}: {', '.join(problems)}")
-        else:
+        elif not any(component[0] in used for component in members.values()):
             complete.append(number)
-    spare_cells = sum(1 for component in spares if component[6] not in TIE_KINDS)
-    tie_cells = len(spares) - spare_cells
-    print(f"clusters: {len(clusters)}, complete {len(complete)}")
+    spare_cells = sum(1 for component in spares if component[6] not in TIE_KINDS and component[0] not in used)
+    tie_cells = sum(1 for component in spares if component[6] in TIE_KINDS)
+    print(f"clusters: {len(clusters)}, complete and unused {len(complete)}, partly used {len(clusters) - len(faults) - len(complete)}")
     for fault in faults[:EXAMPLES]:
         print(f"  incomplete {fault}")
     if len(faults) > EXAMPLES:
         print(f"  ... {len(faults) - EXAMPLES} more")
     if faults:
         failures.append(f"{len(faults)} incomplete clusters")
-    print(f"spare cells: {spare_cells} gates and flops")
+    print(f"spare cells: {spare_cells} free gates and flops, {len(used)} in use")
     print(f"tie cells: {tie_cells}")
-    print(f"functional cells: {len(functional)}")
+    functional += [component[:5] for component in spares if component[0] in used]
+    print(f"functional cells: {len(functional)}, of which {len(used)} are spares in use")
 
     # judge the spare share
     share = spare_cells / len(functional)
@@ -325,6 +365,25 @@ def main():
         if over:
             failures.append(f"{over} cells over {MAXIMUM_DISTANCE:.0f} um from a complete cluster, "
                             f"worst {nearest[worst]:.2f} um")
+
+    # measure each functional cell against the nearest free spare of every kind, partly used clusters included
+    groups = defaultdict(list)
+    for component in spares:
+        kind = component[6]
+        if kind in SPARE_KINDS and component[0] not in used:
+            groups[re.sub(r"(inv|dff)\d$", r"\1", kind)].append(center(component))
+    kind_worst = {}
+    for group, points in sorted(groups.items()):
+        points = np.array(points)
+        reach = np.full(len(cells), np.inf)
+        for point in points:
+            np.minimum(reach, (cells[:, 0] - point[0]) ** 2 + (cells[:, 1] - point[1]) ** 2, out=reach)
+        kind_worst[group] = float(np.sqrt(reach.max()))
+    missing_groups = sorted({re.sub(r"(inv|dff)\d$", r"\1", kind) for kind in SPARE_KINDS} - set(groups))
+    print("coverage by kind (worst distance to a free spare of the kind): "
+          + ", ".join(f"{group} {worst:.2f} um" for group, worst in sorted(kind_worst.items())))
+    if missing_groups:
+        failures.append(f"no free spare of kind {', '.join(missing_groups)}")
 
     # add up row area on either side of the top edge of the south macro row
     # Only the macros whose bottom lies within one row of the lowest bottom make up the row. The offset store
@@ -399,14 +458,20 @@ def main():
                          f"{os.path.basename(arguments.def_file)}; do not edit\n")
             writer = csv.writer(handle)
             writer.writerow(["cluster", "cluster_x_um", "cluster_y_um", "instance", "master", "kind",
-                             "x_um", "y_um", "orient"])
+                             "x_um", "y_um", "orient", "state"])
             for number in sorted(clusters):
                 members = clusters[number]
                 middle = np.mean([center(component) for component in members.values()], axis=0)
                 for kind in sorted(members):
                     name, master, x, y, orient = members[kind][:5]
+                    if name in used:
+                        state = "used"
+                    elif kind in TIE_KINDS and f"{name.rsplit('_', 1)[0]}_{'lo' if kind == 'tielo' else 'hi'}" in shared_ties:
+                        state = "tie"
+                    else:
+                        state = "free"
                     writer.writerow([f"c{number}", f"{middle[0]:.3f}", f"{middle[1]:.3f}", name, master, kind,
-                                     f"{x / dbu:.3f}", f"{y / dbu:.3f}", orient])
+                                     f"{x / dbu:.3f}", f"{y / dbu:.3f}", orient, state])
         print(f"check_spares: wrote {len(spares)} cells of {len(clusters)} clusters to {arguments.map}")
 
     # judge
