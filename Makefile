@@ -285,7 +285,7 @@ OWN_CHECKS := skew scan scan-shift xprop-netlist own-checks sram-idle gate-count
 OWN_LOGS := $(BUILD)/own
 # Twelve jobs took the whole run on route3 through in 84 minutes, where four took 163.
 SIGNOFF_JOBS ?= 12
-signoff: $(LAYOUT)/final.gds views $(LAYOUT)/final.png $(DFT)/cells_L.v
+signoff: $(SYNTH)/owr.v $(LAYOUT)/final.gds views $(LAYOUT)/final.png $(DFT)/cells_L.v
 	@rm -rf $(OWN_LOGS) && mkdir -p $(OWN_LOGS)
 	@echo "signoff: power runs and own checks beside the whole run, logs in $(OWN_LOGS)"
 	@( $(MAKE) --no-print-directory THREADS=2 power-runs > $(OWN_LOGS)/power-runs.log 2>&1; \
@@ -309,7 +309,7 @@ signoff: $(LAYOUT)/final.gds views $(LAYOUT)/final.png $(DFT)/cells_L.v
 # The release run: the whole run again with the release bars, against the record that make signoff wrote and that
 # is committed. It writes no record, since the command takes --release and --record only in runs of their own.
 .PHONY: release
-release: $(LAYOUT)/final.gds views $(LAYOUT)/final.png
+release: $(SYNTH)/owr.v $(LAYOUT)/final.gds views $(LAYOUT)/final.png
 	signoff run -j $(SIGNOFF_JOBS) signoff/owr.toml -D layout=$(LAYOUT)/final --release --out $(BUILD)/signoff/release \
 	  2>&1 | tee $(BUILD)/signoff-release.log
 	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff-release.log
