@@ -216,10 +216,22 @@ Test port
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and takes 45% of
 the TCK period as external delay. ``tap_tdo`` changes on the falling edge of
 TCK, and ``tap_tdo_en`` is high only in Shift-IR and Shift-DR, which lets you
-join several TDOs on one line. IDCODE is 0x10A7E001. Its manufacturer field
-(bits [11:1]) is zero. The chip's boundary-scan description must therefore
-name the block by its part number. The BIST instruction and register are
-described in the interface specification.
+join several TDOs on one line. IDCODE is 0x20A7E001 from release 1.3 and
+0x10A7E001 in releases 1.0 to 1.2. Its manufacturer field (bits [11:1]) is
+zero, so the chip's boundary-scan description must name the block by its part
+number (bits [27:12], 0x0A7E). The BIST instruction and register are described
+in the interface specification.
+
+Release 1.3 is a metal-only revision of release 1.2 and behaves the same at
+every port, so the identity values are the only way to tell the two apart:
+
+* Software reads the ID register at APB address 0x000: 0x4F575202 is a 1.3
+  part and 0x4F575201 a part of release 1.0, 1.1 or 1.2.
+* The test floor shifts out the IDCODE after Test-Logic-Reset, which selects
+  it. The version field (bits [31:28]) is 2 on a 1.3 part and 1 on earlier
+  parts, while the part number and manufacturer field stay the same. A
+  boundary-scan description that checks the whole IDCODE must list both
+  values, or mask the version field.
 
 
 Memory BIST

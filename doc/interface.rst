@@ -452,7 +452,7 @@ All registers other than ``ID`` and ``STATUS`` reset to 0.
    * - 0x000
      - ID
      - RO
-     - 0x4F575201
+     - 0x4F575202 from release 1.3; 0x4F575201 in releases 1.0 to 1.2
    * - 0x004
      - CTRL
      - W
@@ -806,7 +806,7 @@ port, with the instructions reduced to the three below. It changes
      - Data register
    * - IDCODE
      - 1110
-     - 32 bits, 0x10A7E001
+     - 32 bits, 0x20A7E001 from release 1.3; 0x10A7E001 in releases 1.0 to 1.2
    * - BIST
      - 1000
      - 16-bit BIST register

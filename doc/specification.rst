@@ -350,6 +350,24 @@ macros in parallel at 1.0 GHz with all-zero, all-one and checkerboard
 backgrounds, and keeps a fail bit per macro. While BIST owns the macros, the
 wrappers' ``bist_sel`` switches the macro ports to the BIST engine.
 
+The ID register and the IDCODE tell the releases apart. Release 1.3 is a
+metal-only revision of release 1.2, so its ports, registers and timing are
+those of 1.2, and only the two identity values differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Value
+     - Releases 1.0 to 1.2
+     - Release 1.3
+   * - ID register (APB 0x000)
+     - 0x4F575201
+     - 0x4F575202
+   * - IDCODE
+     - 0x10A7E001 (version 1)
+     - 0x20A7E001 (version 2)
+
 
 Frame sequence
 ==============
