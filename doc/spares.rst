@@ -90,15 +90,63 @@ whenever the layout is rebuilt.
 Using a spare cell
 ------------------
 
-A metal-only change runs through the engineering change stage,
-``make eco ECO_EDITS=FILE``, with ``FILE`` a Tcl script of database edits.
-For each spare gate it uses, the script disconnects the inputs from the
-cluster's ``spare_cNNN_lo`` net, connects them to the new nets (or to
-``spare_cNNN_hi`` for a constant 1) and connects the output. The stage
-routes the touched nets again and puts the decap cells back. A spare flop
-needs a leaf clock net of its domain near the cluster, and its hold must be
-checked at FF with the new wires. Take the cluster nearest the logic that
-changes from the spare map.
+A metal-only change is a Tcl script of edits that the patch stage applies to
+the routed layout of the base release (``flow/metal_patch.tcl``, run by
+``make final``). Release 1.3's script is ``flow/patch_1_3.tcl``. The script
+uses only the procedures of ``flow/eco_edits.tcl``:
+
+* ``eco_spare CLUSTER KIND`` takes a spare from the spare map, and stops the
+  stage if the map does not list it, or if it is already in use (an input off
+  the cluster's ``spare_cNNN_lo`` net, or its output on a net).
+* ``eco_new_net NAME`` makes the net for a spare's output.
+* ``eco_connect INSTANCE PIN NET`` moves one pin, spare or not, onto a net
+  that must exist. Connect a spare's input to ``spare_cNNN_hi`` for a
+  constant 1, and a logic cell's input to ``spare_cNNN_lo`` or
+  ``spare_cNNN_hi`` where only a constant changes.
+
+The stage holds the wires of every other net, routes the nets whose pins
+changed on M2 to M4 and compares the result with the base layout
+(``scripts/def_diff.py``). It fails if a cell was added, removed, moved or
+resized, or if a wire or via from V4 up changed. Take the cluster nearest the
+logic that changes from the spare map. A spare flop needs a leaf clock net of
+its domain near the cluster, and its hold must be checked at FF with the new
+wires. ``make patch-cases`` shows the stage stopping on a spare outside the
+map, a net that does not exist, and a spare already in use. The older stage
+``make eco ECO_EDITS=FILE`` takes the fill out and puts decap back, so it
+changes the base layers and serves a base-layer release only.
+
+Release 1.3 uses four spares (run signoff-7, ``make spare-map``):
+
+==========  ==================  ====================================================
+Cluster     Spare               Use
+==========  ==================  ====================================================
+c059        ``inv0``            complement of ``_047160_`` (the word address is ID)
+c059        ``ao22``            next value of ``u_regs.apb_prdata[0]``
+c077        ``ao22``            next value of ``u_regs.apb_prdata[1]``
+c034        ``ao22``            next value of ``u_tap.dr_shift[29]``
+==========  ==================  ====================================================
+
+The tie-low net of c034 also drives the B input of ``_082658_``, the AO21
+whose capture term loaded IDCODE bit 28. The map's ``state`` column reads
+``used`` for the four spares, ``tie`` for a tie cell whose net now reaches
+logic, and ``free`` for the rest.
+
+A partly used cluster no longer counts as a whole cluster, so the coverage
+target is measured against the 79 clusters that are complete and unused. The
+check also reports, for each kind, the farthest functional cell from a free
+spare of that kind, partly used clusters included:
+
+===============================================  ==================
+Figure (run signoff-7, release 1.3)              Value
+===============================================  ==================
+clusters complete and unused, partly used        79, 3
+spare gates and flops free                       980
+functional standard cells, used spares included  74,132
+spare share of the functional cells              1.32% (at least 1%)
+farthest functional cell from a whole cluster    25.1 um (at most 30 um)
+farthest functional cell from a free AO22        23.6 um
+farthest from a free spare of any other kind     17.2 to 18.6 um
+===============================================  ==================
 
 Decoupling capacitance
 ----------------------
