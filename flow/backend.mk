@@ -62,10 +62,11 @@ else
 # The commit must be in the clone's history. Its flow runs at eight threads, at which its DEF was recorded.
 base: $(BASE_LAYOUT)/final.def
 
+# The sign-off run's own checks start make side by side, so each writes a stamp file of its own.
 $(BASE_DIR)/commit: FORCE
 	@mkdir -p $(BASE_DIR)
-	@echo "$(BASE_COMMIT) $(BASE_DEF_SHA256)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; echo "$(BASE_COMMIT) $(BASE_DEF_SHA256)" > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 $(BASE_LAYOUT)/final.def: $(BASE_DIR)/commit
 	@echo "base: routed layout of $(BASE_COMMIT), rebuilt in $(BASE_DIR)/src (log $(BASE_DIR)/build.log)"
