@@ -10,13 +10,20 @@ import argparse
 import json
 import re
 import sys
+import tomllib
 
 LIMITS = {"idle": 0.15, "partial": 0.40}
 RUNS = {"idle": "test=idle", "partial": "test=partial", "full": "test=workload"}
 FIGURES = ("power_mw", "macro_power_mw", "pad_power_mw")
 
 
-def read_power(path, run):
+def frozen_start_of(config):
+    """The DEF or netlist that a [frozen] section compares the layout with, if the configuration has one."""
+    with open(config, "rb") as handle:
+        return tomllib.load(handle).get("frozen", {}).get("start")
+
+
+def read_power(path, run, frozen_start):
     with open(path) as handle:
         report = json.load(handle)
     checks = report.get("checks")
@@ -46,8 +53,9 @@ def read_power(path, run):
     if standard <= 0.0:
         raise ValueError(f"{path}: standard-cell power {standard:.4g} mW is not positive")
 
-    # the layout that was measured
-    layouts = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")]
+    # the layout that was measured, which is not the start of a [frozen] comparison
+    layouts = [digest for name, digest in report.get("inputs", {}).items()
+               if name.endswith(".def") and name != frozen_start]
     if len(layouts) != 1:
         raise ValueError(f"{path}: expected one DEF among the inputs, found {len(layouts)}")
     return standard, values["macro_power_mw"], layouts[0], totals[0]
@@ -57,13 +65,15 @@ def main():
     parser = argparse.ArgumentParser(description="Standard-cell power of idle and partial load against full load.")
     for workload in RUNS:
         parser.add_argument(workload, help=f"report.json of the sign-off power run on the {workload} workload")
+    parser.add_argument("--config", default="signoff/owr.toml", help="sign-off configuration, for its [frozen] start")
     arguments = parser.parse_args()
+    frozen_start = frozen_start_of(arguments.config)
 
     power = {}
     layouts = set()
     for workload, run in RUNS.items():
         path = getattr(arguments, workload)
-        standard, macro, layout, total = read_power(path, run)
+        standard, macro, layout, total = read_power(path, run, frozen_start)
         power[workload] = standard
         layouts.add(layout)
         print(f"check_power_ratio: {workload}: {total}")
