@@ -10,8 +10,8 @@ owr,exceptions,17
 owr,hold_slack_ns,0.009232
 owr,max_delays_ns,1
 owr,period_ns,1
-owr,power_mw,87.5174
+owr,power_mw,87.5177
 owr,setup_slack_ns,0.032226
-owr,synth_cells,59138
+owr,synth_cells,58801
 owr,timed_endpoints,103137
-owr,wire_length_um,615374
+owr,wire_length_um,615527
