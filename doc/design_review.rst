@@ -78,7 +78,7 @@ First review
        March. An injected macro fault sets one fail bit.
      - passes: ``bist`` run, stuck bit in T3 sets its fail bit alone, on the RTL and, in the sign-off gate
        simulation of route3, of route4 (run signoff-4, run record 008), of route5 (run signoff-5, run
-       record 009) and of route6 (run signoff-6, run record 010), on the synthesized and routed netlists (four starts each). ``make bist-gate`` passes on the RTL with and without the stuck bit (104,865 busy cycles,
+       record 009) of route6 (run signoff-6, run record 010) and of route6p (run signoff-9, run record 011), on the synthesized and routed netlists (four starts each). ``make bist-gate`` passes on the RTL with and without the stuck bit (104,865 busy cycles,
        neither enable ever low) and fails on the patches that take BIST out of the root's close condition or
        the back-end enable
    * - DR5
@@ -92,9 +92,9 @@ First review
        period less that latency.
      - Sign-off timing (clocks, port skew) at SS and FF, and the skew script
        after the clock tree.
-     - passes: sign-off clocks check (skew 52.6 ps, port skew 20.9 ps against 50) of route6 in run signoff-6 (run
-       record 010); route5 read 39.1 ps and 29.6 ps in run signoff-5 (run record 009), route4 read 34.0 ps and 20.2 ps in run signoff-4 (run record 008), and route3 25.9 ps and
-       10.7 ps; 54.7 ps at SS over registers and SRAM clock pins by the skew script on route6
+     - passes: sign-off clocks check (skew 52.6 ps, port skew 20.9 ps against 50) of route6p in run signoff-9 (run
+       record 011), as of route6 in run signoff-6 (run record 010); route5 read 39.1 ps and 29.6 ps in run signoff-5 (run record 009), route4 read 34.0 ps and 20.2 ps in run signoff-4 (run record 008), and route3 25.9 ps and
+       10.7 ps; 54.7 ps at SS over registers and SRAM clock pins by the skew script on route6 and route6p
    * - DR6
      - VSS bumps offset by 25 um from a VDD array gave 18 VDD and 10 VSS
        bumps on 290 x 145 um, with no VSS along the south edge over the
@@ -118,8 +118,8 @@ First review
        ``+test=partial``, ratio at most 0.40. ``make gate-counters``:
        open-cycle counters of the root and both branch gates in
        ``+test=partial``, with the open cycles in which the unit had no work.
-     - passes on route6: partial load at 31.8% of full-load standard-cell power at SS (run signoff-6,
-       run record 010); route5 read 32.1% (run signoff-5), route4 36.4% (run signoff-4) and route3 38.7% (run record 006).
+     - passes on route6p: partial load at 31.8% of full-load standard-cell power at SS (run signoff-9,
+       run record 011); route6 read 31.8% (run signoff-6, run record 010); route5 read 32.1% (run signoff-5), route4 36.4% (run signoff-4) and route3 38.7% (run record 006).
        ``make gate-counters`` on the RTL over the 166,450-cycle window: root open 99.9%, stager 79.3%,
        back end 19.3%, no branch gate open for more than one cycle after its work ends, and no
        register-group gate open for more than one cycle with no load of its group
@@ -169,9 +169,9 @@ First review
        (about 2,000 cells).
      - Skew script over registers and macro clock pins, hold slack at FF in
        sign-off timing.
-     - passes: SRAM clocks 2.2 to 21.5 ps early at SS on route6 (skew script in run signoff-6, run record 010),
+     - passes: SRAM clocks 2.2 to 21.5 ps early at SS on route6p (skew script beside run signoff-9, run record 011), as on route6,
        hold +9.9 ps at FF in ``make reports``, and the sign-off slack check passed with +9.2 ps of hold at FF
-       (run signoff-6); route5 had 11.6 to 20.3 ps and +4.9 ps (run record 009), route4 13.6 to 23.3 ps and
+       (runs signoff-6 and signoff-9); route5 had 11.6 to 20.3 ps and +4.9 ps (run record 009), route4 13.6 to 23.3 ps and
        +6.0 ps (run records 007 and 008)
    * - DR13
      - The kit's SRAM model ORs writes into the array and drives X when
@@ -283,7 +283,7 @@ The fixed plan was reviewed again and six more cases were found.
      - passes: sign-off IR on route3, VDD 1.55% (9.8 mV), VSS 1.57% (9.9 mV) (run record 006); route1 had read
        3.47% and 3.34%; on route4 VDD 1.83% (11.5 mV), VSS 1.62% (10.2 mV) at full load (run signoff-4, run
        record 008); on route5 VDD 1.48% (9.3 mV), VSS 1.54% (9.7 mV) at full load (run signoff-5, run record
-       009); on route6 VDD 1.47% (9.3 mV), VSS 1.54% (9.7 mV) (run signoff-6, run record 010)
+       009); on route6 VDD 1.47% (9.3 mV), VSS 1.54% (9.7 mV) (run signoff-6, run record 010), and the same on route6p (run signoff-9, run record 011)
 
 
 Closure review
@@ -312,7 +312,7 @@ pass and changed.
        most 10% above all scan flops divided over the 16 chains (1,067
        flops at 15,530). Chains stay within one domain.
      - Scan chain check of the placed and the final netlist
-     - passes on route3, route4, route5 and route6: longest chain 1,031 flops, mean 970.6
+     - passes on route3, route4, route5, route6 and route6p: longest chain 1,031 flops, mean 970.6
    * - DR16
      - Port budgets in some modes only. The limits gave stream and AXI
        ports budgets in func and bist and scan ports in shift only, while
@@ -323,7 +323,7 @@ pass and changed.
        AXI and scan ports have budgets in all three modes. The constraints
        already gave them.
      - Constraint items of the early and the whole sign-off run
-     - passes: 34 sdc items in the early run on route6's placement (CI), and the sdc check of route6 in run signoff-6 (run record 010)
+     - passes: 34 sdc items in the early run on route6's placement (CI), and the sdc check of route6p in run signoff-9 (run record 011)
    * - DR17
      - Die sized from the netlist. The floorplan derived the die from cell
        area at 54%, so any netlist change moved the outline.
@@ -332,4 +332,64 @@ pass and changed.
        49,730) and the floorplan takes it as given. Utilization is
        reported.
      - Die-area goal of the sign-off run, CI floorplan check
-     - passes: CI floorplan check (315.36 x 157.68 um); the die-area goal, 49,726 um2 against at most 49,730, in run signoff-6 (run record 010)
+     - passes: CI floorplan check (315.36 x 157.68 um); the die-area goal, 49,726 um2 against at most 49,730, in run signoff-9 (run record 011)
+
+
+Release 1.3 review
+==================
+
+Release 1.2 was read again, as landed, before its metal revision. The status
+gives the result of release 1.3 (run signoff-9, run record 011).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 26 17 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR18
+     - Identity. A 1.3 part must be told from a 1.2 part by software and on
+       the test floor, although both behave the same at every port.
+     - medium
+     - The ID register reads 0x4F575202 and the IDCODE is 0x20A7E001
+       (version field 2) from release 1.3. Releases 1.0 to 1.2 read
+       0x4F575201 and 0x10A7E001. Nothing else changes.
+     - ``+test=apb`` and ``+test=tap`` of the bench, on the RTL and in the
+       gate simulation of the routed netlist
+     - passes in signoff-9 on the routed netlist of the patch
+   * - DR19
+     - Metal-only change. The engineering change stage takes the fill out
+       and puts decap back, so any change made with it alters the base
+       layers.
+     - high
+     - A patch stage edits connections alone, on the routed layout of the
+       base release rebuilt from its commit. It holds every other net's
+       wires, routes the changed nets on M2 to M4 and fails if a cell or a
+       wire from V4 up changed. The sign-off run judges it with ``[frozen]``.
+     - ``make final``, ``make patch-cases``, sign-off frozen
+     - passes in signoff-9: no cell added, removed, moved or resized, 15
+       nets rerouted, M5 to M9 and V5 to V8 unchanged
+   * - DR20
+     - Skew rise not traced. Skew within clk rose from 39.1 ps (route5) to
+       52.6 ps (route6) with no new flop on the tree.
+     - low
+     - Traced in run record 011: the SRAM tap step hung the clock buffers
+       of stripe banks 0 and 1 on a BUFx4 that the tree builder had sized
+       for one load, which made six ungated registers below it 13 to 15 ps
+       late. The fix belongs to the next base-layer release, since it needs
+       a larger buffer.
+     - Skew script and sign-off clocks
+     - open until a base-layer release; skew stays under the 80 ps limit
+   * - DR21
+     - Hold at an estimate. The worst hold of 1.2 (+9.2 ps at FF) ends at
+       the address pin of template bank 3, timed on the SRAM's typical view
+       alone, so it is an estimate.
+     - low
+     - None in metal: the kit has no fast view of the macros. The SDC
+       derates the typical view, and the margin stays listed as an estimate.
+     - Sign-off slack
+     - open; unchanged in signoff-9

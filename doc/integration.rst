@@ -11,16 +11,17 @@ rules are in the interface specification (Adare-OWR interface), and the
 budgets behind the numbers below are derived in the Adare-OWR output writer
 specification.
 
-Unless a figure names another run, it comes from the routed layout route6,
-the layout of release 1.2 (the RTL of commit 8de50e8, unchanged since release
-1.1, with spare cells and decap added in layout). The views, the BIST and TAP
-runs, the scan chains and the power and IR figures of full load, partial load
-and idle come from run signoff-6, ``make signoff`` on a clean checkout of
-commit 5b70768, which ended with SIGNOFF PASS (run record "010 Release 1.2:
-spare cells and decap in the base layers" in ``runs/``; this is called the
-route6 hand-off build below). The BIST power comes from ``make power-bist`` on
-a build of the same layout from the working tree of commit 5b70768. The
-layout, netlist and parasitics are equal byte for byte in both builds.
+Unless a figure names another run, it comes from the routed layout route6p,
+the layout of release 1.3: route6 of release 1.2 (the RTL of commit 8de50e8,
+with spare cells and decap added in layout) with a metal patch of 15 pclk and
+tck nets that changes the identity values. The views, the BIST and TAP runs,
+the scan chains and the power and IR figures of full load, partial load and
+idle come from run signoff-9, ``make signoff`` on a clean checkout of commit
+87a9fde, which ended with SIGNOFF PASS (run record "011 Release 1.3: a metal
+revision on the base layers of 1.2" in ``runs/``; this is called the route6p
+hand-off build below). The BIST power comes from ``make power-bist`` on
+route6, which has the same clk logic and wires, in a build of the working
+tree of commit 5b70768 (run record 010).
 
 Pins
 ====
@@ -59,7 +60,7 @@ east edges and on M5 on the north edge. The south edge has no pins.
      - macro row
 
 Your wires may use M1 to M7 up to the pins, because the block routes signals
-on M1 to M7 alone. M8 and M9 carry the block's power grid. The route6
+on M1 to M7 alone. M8 and M9 carry the block's power grid. The route6p
 hand-off build read these sides and layers back from the LEF
 (``make views``).
 
@@ -93,7 +94,7 @@ on them, and chip timing should take them from the block's SDC.
 Each clock has its own tree inside the block. The Liberty views carry the
 insertion delay from the ``clk`` pin to the registers, so chip timing that
 uses them sees the tree. At zero input slew and a rising clock it is 354 to
-424 ps at SS, 263 to 311 ps at TT and 209 to 247 ps at FF (route6
+424 ps at SS, 263 to 311 ps at TT and 209 to 247 ps at FF (route6p
 hand-off build, ``make views``). The ``pclk`` tree takes 191 to 207 ps at SS,
 where route4 took 101 to 115 ps, because release 1.1 puts the pclk register
 groups behind clock gates.
@@ -287,7 +288,7 @@ test again with bit 5 of word 200 of one macro's model stuck at 1
 (``BIST_STUCK``, the offset store by default). The last run passes only when
 every BIST result of the bench reads exactly that macro's fail bit and done.
 Each bench run of the BIST test makes 11 BIST runs (at an idle block, beside a
-waiting frame and beside START at eight delays). In the route6 hand-off
+waiting frame and beside START at eight delays). In the route6p hand-off
 build, ``make bist-tap`` gave the first three rows below, as it did on
 route4 and route5. The T2 row is from route3, because the hand-off build plants the
 fault in the offset store only.
@@ -312,7 +313,7 @@ fault in the offset store only.
      - 0x0802 in all 11 runs (fail bit 11)
      - BENCH PASS, check PASS
 
-The first lines of the stuck run's log and its check on route6 read::
+The first lines of the stuck run's log and its check on route6p read::
 
    owr_tb.dut.u_offset.u_store.u_macro: bit 5 of word 200 stuck at 1
    [23811.3 ns] first run: BIST register 0x2002 after about 7680 ns
@@ -342,7 +343,7 @@ scan ports.
    * - Chains
      - Clock
      - Ports
-     - Length in route6
+     - Length in route6p
    * - 14
      - clk
      - ``scan_in[13:0]``, ``scan_out[13:0]``
@@ -388,12 +389,12 @@ states of activity.
      - every clock gate forced open while ``rst_n`` is asserted
      - not measured
 
-The full-load figure comes from the sign-off power check of run signoff-6,
+The full-load figure comes from the sign-off power check of run signoff-9,
 the partial and idle figures from the power runs beside it
-(``make power-runs``), and the BIST figure from ``make power-bist`` on the
-same layout, over the first BIST pass. At idle no macro enable or clock pin
-toggles (route6, ``make sram-idle`` in run signoff-6), and the macros draw only
-leakage. Release 1.0 (route4) drew 21.20, 7.72, 0.735 and 13.42 mW in these
+(``make power-runs``), each equal to route6's at the precision shown, and the
+BIST figure from ``make power-bist`` on route6, over the first BIST pass. At
+idle no macro enable or clock pin toggles (route6p, ``make sram-idle`` in run
+signoff-9), and the macros draw only leakage. Release 1.0 (route4) drew 21.20, 7.72, 0.735 and 13.42 mW in these
 four states, and release 1.1 (route5) 19.86, 6.38, 0.630 and 10.34 mW; release
 1.1 gates the frame copy, the SRAM wrappers' write data and the pclk register
 groups. The decap cells of release 1.2 have no Liberty view and are not in
@@ -435,9 +436,10 @@ If the chip's array falls elsewhere on the block, its M9 straps must be moved
 to the real bump columns and the IR analysis repeated.
 
 The block's static drop limit is 2.4% per rail at full load (3% at 1.25 times
-full-load power), or 15 mV at 0.63 V, measured from its bump pads. Route6
+full-load power), or 15 mV at 0.63 V, measured from its bump pads. Route6p
 reached 9.3 mV (1.47%) on VDD and 9.7 mV (1.54%) on VSS at full load in run
-signoff-6, and 8.4 mV on VDD and 8.1 mV on VSS in its BIST run. The drop in
+signoff-9, as route6 did in run signoff-6, and route6 8.4 mV on VDD and 8.1 mV
+on VSS in its BIST run. The drop in
 the package and above the pads adds to it and must come out of the chip's own
 share.
 
@@ -501,7 +503,7 @@ the LEF and the three Liberty views must have the same 429 ports with the same
 directions. The clock-to-output of every output must fall from SS to TT to FF,
 and each SDC must set its mode's clk period and ``scan_en``. The arcs it
 compares, at the smallest input slew and load of each table, late values, in
-the route6 hand-off build:
+the route6p hand-off build (equal to route6's):
 
 .. list-table::
    :header-rows: 1
@@ -530,6 +532,6 @@ at TT and FF. At SS the ``lf_valid`` arc reads +1.61 ps, where route5 read
 the finishing stage swapped two of its cells from LVT to RVT for hold, which
 slows it at SS. The arc was not traced further. The 400 ps budget of the
 stream inputs holds in every mode in the sign-off run. On route4 the clock to
-``axi_awvalid`` arc read 582.44 ps at SS. The route6 hand-off build extracted each corner's SPEF first, by the rule of ``make spef``, which
+``axi_awvalid`` arc read 582.44 ps at SS. The route6p hand-off build extracted each corner's SPEF first, by the rule of ``make spef``, which
 ``make views`` calls. The three files came out alike, because the kit has one
 set of wire values, so the corners differ in cell delays alone.

@@ -23,6 +23,13 @@ Static drop is linear in the load current, so the IR limit is 2.4% at full
 load. The sign-off configuration judges every mode's drop against that figure,
 and the 1.25 times figure is the full-load drop scaled by 1.25.
 
+Release 1.3 (layout route6p, run signoff-9) changes 15 nets of pclk and tck
+in metal and no clk path. Its full-load, partial-load and idle figures equal
+route6's at the precision of the tables below (full load 87.518 mW against
+87.517 mW, partial 6.272 mW, idle 0.622 mW), and its IR drop at full load is
+the same, so the tables keep route6's figures. The BIST and shift runs were
+not repeated on route6p.
+
 Modes and runs
 --------------
 

@@ -115,7 +115,7 @@ map, a net that does not exist, and a spare already in use. The older stage
 ``make eco ECO_EDITS=FILE`` takes the fill out and puts decap back, so it
 changes the base layers and serves a base-layer release only.
 
-Release 1.3 uses four spares (run signoff-7, ``make spare-map``):
+Release 1.3 uses four spares (run signoff-9, ``make spare-map``):
 
 ==========  ==================  ====================================================
 Cluster     Spare               Use
@@ -137,7 +137,7 @@ check also reports, for each kind, the farthest functional cell from a free
 spare of that kind, partly used clusters included:
 
 ===============================================  ==================
-Figure (run signoff-7, release 1.3)              Value
+Figure (run signoff-9, release 1.3)              Value
 ===============================================  ==================
 clusters complete and unused, partly used        79, 3
 spare gates and flops free                       980

@@ -132,3 +132,33 @@ decided something are linked in the last column.
      - 0
      - 26,605 um2 with macros, 55.8%
      - 010 Release 1.2: spare cells and decap in the base layers
+   * - signoff-7
+     - 2cbcd6d (route6p; route6 of 4956fad with the metal patch of 1.3)
+     - route6p built from a clean checkout of 76bafbd, whole run SIGNOFF PASS; idle and partial power runs failed on a make race
+     - +32.2 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - not routed again (15 nets rerouted in detail)
+     - 0
+     - 26,605 um2 with macros, 55.8%
+     - 011 Release 1.3: a metal revision on the base layers of 1.2
+   * - signoff-8
+     - 2cbcd6d (route6p)
+     - route6p built from a clean checkout of d1f5e0e, whole run SIGNOFF PASS; the power ratio script stopped on the frozen start's DEF
+     - +32.2 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - not routed again (15 nets rerouted in detail)
+     - 0
+     - 26,605 um2 with macros, 55.8%
+     - 011 Release 1.3: a metal revision on the base layers of 1.2
+   * - signoff-9
+     - 2cbcd6d (route6p)
+     - route6p built from a clean checkout of 87a9fde, whole run SIGNOFF PASS with every own check; release run pending
+     - +32.2 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - not routed again (15 nets rerouted in detail)
+     - 0
+     - 26,605 um2 with macros, 55.8%
+     - 011 Release 1.3: a metal revision on the base layers of 1.2
