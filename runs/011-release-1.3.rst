@@ -358,5 +358,25 @@ repeated on route6p; the fix of the skew rise was not built.
 Release run
 ===========
 
-The release run, ``make release`` on a clean checkout of the commit that holds
-this record, had not ended when this record was written.
+``make release`` on a clean checkout of commit c7a6b4b, which holds the record
+of signoff-9 (equal to signoff-8's, committed at 87a9fde) and this run record,
+rebuilt route6 from 4956fad and route6p with the same DEF (SHA-256 beginning
+833100af7afa2e9a) and ran the whole sign-off run under the release bars with
+12 jobs in 49 minutes::
+
+  PASS  frozen       15 of 15 items passed, 278 s
+  PASS  gatesim      24 of 24 items passed, 2209 s
+  PASS  power        5 of 5 items passed, 2249 s
+  PASS  rtl          7 of 7 items passed, 2305 s
+  PASS  ir           2 of 2 items passed, 2408 s
+  PASS  faults       4 of 4 items passed, 38 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS owr: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its 124 figures equal those of signoff-9 except the bench's RTL simulation
+time, and the rtl check again leaves 106 of 48,520 compare points on random
+cycles. The release run does not repeat the own checks, ``make reports`` or
+the power runs of partial load and idle; those come from signoff-9 and the
+working-tree build named above, on the same layout. CI (``.ci/run`` on a clean
+clone of c7a6b4b with an empty HOME) passed 9 of 9 beside it.
+

@@ -154,7 +154,7 @@ decided something are linked in the last column.
      - 011 Release 1.3: a metal revision on the base layers of 1.2
    * - signoff-9
      - 2cbcd6d (route6p)
-     - route6p built from a clean checkout of 87a9fde, whole run SIGNOFF PASS with every own check; release run pending
+     - route6p built from a clean checkout of 87a9fde, whole run SIGNOFF PASS with every own check; release run at c7a6b4b (1.3) SIGNOFF PASS
      - +32.2 (sign-off)
      - 0
      - +9.2 (sign-off)

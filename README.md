@@ -31,8 +31,8 @@ recorded DEF), applied the metal patch, and ended with SIGNOFF PASS (30
 checks passed, frozen among them; antenna, rebuilt, levels and record had
 nothing to judge) and every own check passing. Its record equals that of
 signoff-8, committed at 87a9fde. The release run of 1.3, `make release` on a
-clean checkout of the commit that holds this record and run record 011, is
-running at this commit; the next commit gives its result. The table gives the figures of signoff-9 and of the own checks beside
+clean checkout of the commit that holds this record and run record 011, ran at
+commit c7a6b4b and ended with SIGNOFF PASS under the release bars (31 checks passed, the record check's 18 among them, frozen 15 of 15). The table gives the figures of signoff-9 and of the own checks beside
 it (run record "011 Release 1.3: a metal revision on the base layers of 1.2").
 The timing tables of the hand-off come from `make reports` on a build of the
 working tree of commit 76bafbd whose DEF is equal byte for byte to that of
@@ -123,12 +123,12 @@ clone needs the base commit in its history.
 | 1.0 | 5ee0b53 (layout from the RTL of 95584a9) | run signoff-4, `make signoff` at eff4b04; release run `make release` at 5ee0b53, SIGNOFF PASS (run record 008) | first signed-off design |
 | 1.1 | 72d26fa (layout route5 from the RTL of 8de50e8) | run signoff-5, `make signoff` at 8f8e786; release run `make release` at 72d26fa, SIGNOFF PASS (run record 009) | clock gates on the frame copy, on the SRAM wrappers' write data and on four pclk register groups; gate counters extended to them; no port behaves differently |
 | 1.2 | 4956fad (layout route6 from the RTL of 8de50e8) | run signoff-6, `make signoff` at 5b70768; release runs `make release` at 051d670 and at 4956fad, SIGNOFF PASS (run record 010) | 82 spare cell clusters and decap in the free row space; hold of the port paths under 10 ps at FF raised by threshold-voltage swaps; no RTL change |
-| 1.3 | this commit (layout route6p: route6 of 4956fad with the metal patch `flow/patch_1_3.tcl`) | run signoff-9, `make signoff` at 87a9fde; release run pending (run record 011) | a metal revision on the base layers of 1.2: ID 0x4F575202 and IDCODE 0x20A7E001 through four spare cells, 15 nets rerouted on M1 to M4, no cell added, removed, moved or resized |
+| 1.3 | c7a6b4b (layout route6p: route6 of 4956fad with the metal patch `flow/patch_1_3.tcl`) | run signoff-9, `make signoff` at 87a9fde; release run `make release` at c7a6b4b, SIGNOFF PASS (run record 011) | a metal revision on the base layers of 1.2: ID 0x4F575202 and IDCODE 0x20A7E001 through four spare cells, 15 nets rerouted on M1 to M4, no cell added, removed, moved or resized |
 
 ## Status
 
 Closed: the whole sign-off run and every own check pass at commit 87a9fde
-(signoff-9), and the release run is pending. The pending list is
+(signoff-9), and the release run passes at commit c7a6b4b. The pending list is
 empty. Two earlier runs on the same layout passed the whole sign-off run with
 the same figures but failed an own check each: in signoff-7 (commit 76bafbd)
 the idle and partial power runs stopped on a race of two makes over the base
