@@ -128,6 +128,8 @@ module owr
   logic [7:0]      sb_start_y;
   logic            sb_start_slot;
   logic            sb_start_first;
+  logic            stream_break;
+  logic            frame_broken;
   logic            stream_lost;
   logic            stager_idle;
   logic            slot_release;
@@ -361,6 +363,8 @@ module owr
     .frame_armed   (frame_armed),
     .slot_release  (sb_done),
     .back_end_idle (back_end_idle),
+    .back_end_work (back_end_work),
+    .frame_broken  (frame_broken),
     .axi_err       (axi_err),
     .stream_lost   (stream_lost),
     .tag_err       (tag_err),
@@ -412,6 +416,7 @@ module owr
     .sb_start_y        (sb_start_y),
     .sb_start_slot     (sb_start_slot),
     .sb_start_first    (sb_start_first),
+    .stream_break      (stream_break),
     .lost              (stream_lost),
     .idle              (stager_idle)
   );
@@ -451,6 +456,7 @@ module owr
     .sb_start_y     (sb_start_y),
     .sb_start_slot  (sb_start_slot),
     .sb_start_first (sb_start_first),
+    .stream_break   (stream_break),
     .ofs_take       (ofs_take),
     .ofs_valid      (ofs_valid),
     .ofs_cur        (ofs_cur),
@@ -458,6 +464,7 @@ module owr
     .ofs_above      (ofs_above),
     .ofs_aboveleft  (ofs_aboveleft),
     .tag_err        (tag_err),
+    .frame_broken   (frame_broken),
     .idle           (offset_idle),
     .bist_sel       (bist_sel),
     .bist_ce        (bist_ce),

@@ -18,6 +18,8 @@ module owr_frame
 
   input  logic       slot_release,
   input  logic       back_end_idle,
+  input  logic       back_end_work,
+  input  logic       frame_broken,
 
   input  logic       axi_err,
   input  logic       stream_lost,
@@ -138,6 +140,23 @@ module owr_frame
     end
   end
 
+  // End a frame whose stream broke once the slots that it took are read. The offset unit reports the break only after
+  // it has published every superblock ahead of it.
+  logic broken;
+  logic ending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      broken <= 1'b0;
+    end else if (frame_start) begin
+      broken <= 1'b0;
+    end else if (busy && frame_broken) begin
+      broken <= 1'b1;
+    end
+  end
+
+  assign ending = all_read || (broken && !back_end_work);
+
   // Require the back end to stay empty for two edges before the frame ends, to cover the edge on which a unit hands its last item on.
   logic drained;
   logic finish;
@@ -146,7 +165,7 @@ module owr_frame
     if (!rst_n) begin
       drained <= 1'b0;
     end else begin
-      drained <= busy && all_read && back_end_idle && !preparing && !prep_start;
+      drained <= busy && ending && back_end_idle && !preparing && !prep_start;
     end
   end
 
@@ -193,6 +212,6 @@ module owr_frame
     end
   end
 
-  assign idle = !preparing && !prep_start && !(busy && all_read);
+  assign idle = !preparing && !prep_start && !(busy && (all_read || broken));
 
 endmodule

@@ -10,6 +10,7 @@ module owr_offset (
   input  logic [7:0]                sb_start_y,
   input  logic                      sb_start_slot,
   input  logic                      sb_start_first,
+  input  logic                      stream_break,
   input  logic [1:0]                ofs_take,
   output logic [1:0]                ofs_valid,
   output logic [1:0][1:0][1:0][7:0] ofs_cur,
@@ -17,6 +18,7 @@ module owr_offset (
   output logic [1:0][1:0][7:0]      ofs_above,
   output logic [1:0][7:0]           ofs_aboveleft,
   output logic                      tag_err,
+  output logic                      frame_broken,
   output logic                      idle,
   input  logic                      bist_sel,
   input  logic                      bist_ce,
@@ -73,39 +75,47 @@ module owr_offset (
     return seed ^ {high, low};
   endfunction
 
-  // Queue superblock starts in arrival order
+  // Queue stored superblocks and stream breaks in arrival order
+  // A break waits between two superblocks when the first of them still waits for its START, so the queue holds three.
   typedef struct packed {
+    logic       broken;
     logic [7:0] x;
     logic [7:0] y;
     logic       slot;
     logic       first;
   } job_t;
 
-  job_t       queue [2];
-  logic [1:0] queue_count;
+  job_t       queue [4];
+  logic [2:0] queue_count;
+  logic       queue_wr;
   logic       queue_rd;
-  logic       queue_head;
-  logic       queue_tail;
+  logic [1:0] queue_head;
+  logic [1:0] queue_tail;
+  job_t       head;
+
+  assign queue_wr = sb_start || stream_break;
+  assign head = queue[queue_head];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
-      queue_head <= 1'b0;
-      queue_tail <= 1'b0;
+      queue_head <= '0;
+      queue_tail <= '0;
     end else begin
-      if (sb_start) begin
-        queue_tail <= !queue_tail;
+      if (queue_wr) begin
+        queue_tail <= queue_tail + 2'd1;
       end
       if (queue_rd) begin
-        queue_head <= !queue_head;
+        queue_head <= queue_head + 2'd1;
       end
-      queue_count <= queue_count + 2'(sb_start) - 2'(queue_rd);
+      queue_count <= queue_count + 3'(queue_wr) - 3'(queue_rd);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sb_start) begin
-      queue[queue_tail] <= '{x: sb_start_x, y: sb_start_y, slot: sb_start_slot, first: sb_start_first};
+    if (queue_wr) begin
+      queue[queue_tail] <= '{broken: stream_break, x: sb_start_x, y: sb_start_y, slot: sb_start_slot,
+                             first: sb_start_first};
     end
   end
 
@@ -167,9 +177,9 @@ module owr_offset (
   logic [7:0]  read_column;
 
   // Take one first superblock for each rise of frame_armed, so a frame that arrives before its
-  // START waits for it
-  assign job_ready = (queue_count != 2'd0) && (!queue[queue_head].first || (frame_armed && !armed_used));
-  assign queue_rd = (state == S_IDLE) && job_ready;
+  // START waits for it. A break is taken at once and ends the frame only if that frame took the superblocks ahead of it.
+  assign job_ready = (queue_count != 3'd0) && !head.broken && (!head.first || (frame_armed && !armed_used));
+  assign queue_rd = (state == S_IDLE) && (job_ready || ((queue_count != 3'd0) && head.broken));
   assign has_left = (job_x != 8'd0);
   assign has_above = (job_y != 8'd0);
   assign above_stripe = {job_y, 1'b0} - 9'd1;
@@ -198,8 +208,10 @@ module owr_offset (
       write_index <= '0;
       ofs_valid <= '0;
       tag_err <= 1'b0;
+      frame_broken <= 1'b0;
     end else begin
       tag_err <= 1'b0;
+      frame_broken <= (state == S_IDLE) && (queue_count != 3'd0) && head.broken && frame_armed && armed_used;
       ofs_valid <= ofs_valid & ~ofs_take;
       if (!frame_armed) begin
         armed_used <= 1'b0;
@@ -208,12 +220,11 @@ module owr_offset (
       case (state)
         S_IDLE: begin
           if (job_ready) begin
-            job_x <= queue[queue_head].x;
-            job_y <= queue[queue_head].y;
-            job_slot <= queue[queue_head].slot;
-            regen <= !(prev_valid && (prev_x + 8'd1 == queue[queue_head].x) && (prev_y == queue[queue_head].y))
-                     || queue[queue_head].first;
-            if (queue[queue_head].first) begin
+            job_x <= head.x;
+            job_y <= head.y;
+            job_slot <= head.slot;
+            regen <= !(prev_valid && (prev_x + 8'd1 == head.x) && (prev_y == head.y)) || head.first;
+            if (head.first) begin
               epoch <= epoch + 8'd1;
               armed_used <= 1'b1;
             end
@@ -375,7 +386,7 @@ module owr_offset (
       read_pipe <= '0;
     end else begin
       if (state == S_IDLE && job_ready) begin
-        read_pending <= (queue[queue_head].y != 8'd0) ? 2'b11 : 2'b00;
+        read_pending <= (head.y != 8'd0) ? 2'b11 : 2'b00;
       end else if (read_pending[0]) begin
         read_pending[0] <= 1'b0;
       end else begin
@@ -417,12 +428,13 @@ module owr_offset (
     .bist_fail   (bist_fail)
   );
 
-  assign idle = (state == S_IDLE) && (queue_count == 2'd0);
+  assign idle = (state == S_IDLE) && (queue_count == 3'd0) && !frame_broken;
 
-  // Check that no more than two superblocks wait, one for each slot
+  // Check that no more than two superblocks and a break wait, and that a superblock and a break never come together
   always_ff @(posedge clk) begin
-    if (rst_n && sb_start) begin
-      assert (queue_count != 2'd2 || queue_rd);
+    if (rst_n && queue_wr) begin
+      assert (queue_count != 3'd3 || queue_rd);
+      assert (!(sb_start && stream_break));
     end
   end
 

@@ -31,6 +31,7 @@ module owr_stager (
   output logic [7:0]       sb_start_y,
   output logic             sb_start_slot,
   output logic             sb_start_first,
+  output logic             stream_break,
 
   output logic             lost,
   output logic             idle
@@ -155,20 +156,39 @@ module owr_stager (
     end
   end
 
+  // Announce a superblock to the offset unit once its last beat is stored, so that an abandoned one is never queued
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sb_start <= 1'b0;
     end else begin
-      sb_start <= store && (position == 11'd0);
+      sb_start <= store && sb_last_beat;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (store && (position == 11'd0)) begin
-      sb_start_x <= beat_x;
-      sb_start_y <= beat_y;
+    if (store && sb_last_beat) begin
+      sb_start_x <= slot_sb_x[wr_slot];
+      sb_start_y <= slot_sb_y[wr_slot];
       sb_start_slot <= wr_slot;
-      sb_start_first <= frame_start;
+      sb_start_first <= slot_first[wr_slot];
+    end
+  end
+
+  // Mark the end of a broken frame in the same queue, behind its last stored superblock. Nothing is marked until a
+  // frame's first superblock is stored, because a frame that has taken nothing waits for the next first superblock.
+  logic stream_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_open <= 1'b0;
+      stream_break <= 1'b0;
+    end else begin
+      stream_break <= stream_open && (drop || restart);
+      if (drop || restart) begin
+        stream_open <= 1'b0;
+      end else if (store && sb_last_beat && slot_first[wr_slot]) begin
+        stream_open <= 1'b1;
+      end
     end
   end
 
@@ -211,7 +231,7 @@ module owr_stager (
   assign next_slot_needed = !discarding && (beats_ahead >= 12'(BEATS));
   assign st_ready_next = rst_n && !slot_full[wr_slot] && !(next_slot_needed && slot_full[!wr_slot]);
 
-  assign idle = !beat && !wr_en && !sb_start && !lost && (slot_full == 2'b00);
+  assign idle = !beat && !wr_en && !sb_start && !stream_break && !lost && (slot_full == 2'b00);
 
   // drop sample bits above the 10-bit value
   logic unused_sample_bits;
