@@ -175,14 +175,22 @@ module owr_tap (
   end
 
   // drive TDO on the falling edge
+  logic tdo;
+  logic tdo_en;
+
   always_ff @(negedge tck) begin
     if (!tap_rst_n) begin
-      tap_tdo <= 1'b0;
-      tap_tdo_en <= 1'b0;
+      tdo <= 1'b0;
+      tdo_en <= 1'b0;
     end else begin
-      tap_tdo <= ((state == SHIFT_IR) && ir_shift[0]) || ((state == SHIFT_DR) && dr_shift[0]);
-      tap_tdo_en <= (state == SHIFT_IR) || (state == SHIFT_DR);
+      tdo <= ((state == SHIFT_IR) && ir_shift[0]) || ((state == SHIFT_DR) && dr_shift[0]);
+      tdo_en <= (state == SHIFT_IR) || (state == SHIFT_DR);
     end
   end
+
+  // Hold TDO and its enable low while the TAP's reset is asserted. That reset follows rst_n at once, but the flops above
+  // change only on a TCK edge, and TCK may be stopped.
+  assign tap_tdo = tdo && tap_rst_n;
+  assign tap_tdo_en = tdo_en && tap_rst_n;
 
 endmodule
