@@ -189,20 +189,6 @@ spare-map: $(LAYOUT)/final.def
 	$(PYTHON_EXE) scripts/spare_picture.py $(LAYOUT)/final.def doc/spare_map.csv doc/spares.png \
 	  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
-# The compare points whose cones differ between the base release's netlist and this one's, at register names
-.PHONY: cone-diff patch-picture
-cone-diff: $(SYNTH)/owr.v $(BASE_LAYOUT)/final.def
-	python3 scripts/cone_diff.py $(BASE_DIR)/src/build/synth/owr.v $(SYNTH)/owr.v --lib-dir $(PLATFORM_DIR)/lib/NLDM \
-	  --jobs $(THREADS)
-
-# The patch drawn over the die, and zoomed on the read data and on the TAP's data register
-PATCH_REGISTERS := u_regs.apb_prdata[0]$$_DFFE_PP_ u_regs.apb_prdata[1]$$_DFFE_PP_ u_tap.dr_shift[28]$$_DFFE_PP_ \
-  u_tap.dr_shift[29]$$_DFFE_PP_
-patch-picture: $(LAYOUT)/final.def
-	$(PYTHON_EXE) scripts/patch_picture.py $(BASE_LAYOUT)/final.def $(LAYOUT)/final.def $(SPARE_MAP) doc/patch_1_3.png \
-	  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
-	  $(foreach register,$(PATCH_REGISTERS),--register '$(register)') --zoom 175 110 225 152 --zoom 112 78 140 98
-
 # Cells by kind (functional, spare, decap, tap, end cap, filler, macro) and utilization with and without spares
 # and decap, as run record 010 gives them
 cell-kinds: $(CHECK_DEF)
@@ -254,9 +240,6 @@ check-cases:
 	  --lib fast=tests/cases/views_mixed_corners/owr_fast.lib
 	! python3 scripts/power_breakdown.py tests/cases/power_breakdown_short_row
 	! python3 scripts/cell_kinds.py tests/cases/cell_kinds_unknown.def
-	! python3 scripts/def_diff.py tests/cases/def_held_layer/start.def tests/cases/def_held_layer/final.def --held M5 V5
-	! python3 scripts/cone_diff.py tests/cases/cone_diff_missing_register/old.v tests/cases/cone_diff_missing_register/new.v \
-	  --lib-dir $(PLATFORM_DIR)/lib/NLDM
 	! python3 scripts/power_tables.py --mode full=tests/cases/power_ir_high/full.json \
 	  partial=tests/cases/power_ir_high/partial.json idle=tests/cases/power_ir_high/idle.json \
 	  --ir func=tests/cases/power_ir_high/func_ir.json --runs full=case

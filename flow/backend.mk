@@ -37,18 +37,6 @@ $(LAYOUT)/7_route.def: $(LAYOUT)/route.sha
 	$(call backend_layout,route,routed route_violations antennas clocked,route)
 	@grep -E "^worst slack|^tns|GRT-9010|GRT-9011" $(LAYOUT)/route.log
 
-# A metal-only release keeps the base layers of an earlier one, named by BASE_COMMIT. With it empty, the layout is
-# finished from this commit's own routing, as a base-layer release is.
-BASE_COMMIT ?= 4956fad
-BASE_DEF_SHA256 := 696a67c652af69e86c75a4b9817c87eaa700ef5869a70cebe6cd32533782d762
-BASE_DIR := $(BUILD)/base
-BASE_LAYOUT := $(BASE_DIR)/src/build/layout
-PATCH := flow/patch_1_3.tcl
-SPARE_MAP := doc/spare_map.csv
-HELD_LAYERS := M5 M6 M7 M8 M9 V4 V5 V6 V7 V8
-.PHONY: base FORCE
-
-ifeq ($(BASE_COMMIT),)
 # Fill, final checks, netlist, abstract, parasitics and constraints
 $(LAYOUT)/finish.sha: $(LAYOUT)/7_route.def flow/finish.tcl $(BACKEND_COMMON)
 	$(stamp)
@@ -57,59 +45,6 @@ $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/final.lef $(LAYOUT)/final.spef $
 	@echo "layout: finishing"
 	$(call backend_layout,finish,placement power_grid routed antennas clocked,finish)
 	@grep -E "^worst slack|^tns|^Design area" $(LAYOUT)/finish.log
-else
-# Rebuild the base release's routed layout from its commit, in a tree of its own, and hold it to the recorded DEF
-# The commit must be in the clone's history. Its flow runs at eight threads, at which its DEF was recorded.
-base: $(BASE_LAYOUT)/final.def
-
-# The sign-off run's own checks start make side by side, so each writes a stamp file of its own.
-$(BASE_DIR)/commit: FORCE
-	@mkdir -p $(BASE_DIR)
-	@new=$@.$$$$; echo "$(BASE_COMMIT) $(BASE_DEF_SHA256)" > $$new; \
-	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
-
-$(BASE_LAYOUT)/final.def: $(BASE_DIR)/commit
-	@echo "base: routed layout of $(BASE_COMMIT), rebuilt in $(BASE_DIR)/src (log $(BASE_DIR)/build.log)"
-	@rm -rf $(BASE_DIR)/src && mkdir -p $(BASE_DIR)/src
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
-	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE_DIR)/src final THREADS=8 > $(BASE_DIR)/build.log 2>&1 \
-	  || { tail -n 20 $(BASE_DIR)/build.log; rm -f $@; exit 1; }
-	@echo "$(BASE_DEF_SHA256)  $@" | sha256sum --check --quiet \
-	  || { echo "base: $@ is not the recorded DEF of $(BASE_COMMIT)"; rm -f $@; exit 1; }
-	@echo "base: $@ equals the recorded DEF ($(BASE_DEF_SHA256))"
-
-# Patch the base layers in metal and vias alone, then compare the result with them
-$(LAYOUT)/patch.sha: $(BASE_LAYOUT)/final.def flow/metal_patch.tcl flow/eco_edits.tcl $(PATCH) $(SPARE_MAP) \
-  scripts/def_diff.py $(BACKEND_COMMON)
-	$(stamp)
-
-$(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/final.lef $(LAYOUT)/final.spef $(LAYOUT)/final.sdc &: $(LAYOUT)/patch.sha
-	@echo "layout: metal patch $(PATCH) on the base layers of $(BASE_COMMIT)"
-	BASE_LAYOUT=$(BASE_LAYOUT) PATCH=$(PATCH) SPARE_MAP=$(SPARE_MAP) \
-	  $(call backend_layout,metal_patch,placement power_grid routed antennas clocked,patch)
-	@grep -E "^patch:|^eco:|^worst slack|^tns" $(LAYOUT)/patch.log
-	@python3 scripts/def_diff.py $(BASE_LAYOUT)/final.def $(LAYOUT)/final.def --held $(HELD_LAYERS) \
-	  > $(LAYOUT)/patch_diff.log; status=$$?; cat $(LAYOUT)/patch_diff.log; \
-	  test $$status -eq 0 || { rm -f $(LAYOUT)/final.def; exit 1; }
-
-# Show the patch stage failing on bad edits: a spare outside the map, a net that does not exist, and the patch
-# again on the patched layout, whose spares are then in use. Each run stops at its edits, before any output.
-PATCH_CASES := $(BUILD)/patch_cases
-.PHONY: patch-cases
-patch-cases: $(LAYOUT)/final.def
-	@rm -rf $(PATCH_CASES) && mkdir -p $(PATCH_CASES)
-	@cp $(LAYOUT)/final.odb $(PATCH_CASES)/final.odb
-	@for case in tests/cases/patch_unknown_spare.tcl tests/cases/patch_missing_net.tcl $(PATCH); do \
-	  name=$$(basename $$case .tcl); base=$(BASE_LAYOUT); \
-	  if test $$case = $(PATCH); then name=patch_used_spare; base=$(PATCH_CASES); fi; \
-	  if BASE_LAYOUT=$$base PATCH=$$case SPARE_MAP=$(SPARE_MAP) LAYOUT_DIR=$(PATCH_CASES) \
-	    $(call backend_layout,metal_patch,,../$(notdir $(PATCH_CASES))/$$name); then \
-	    echo "patch-cases: $$name passed, but must fail"; exit 1; fi; \
-	  grep -h "eco: " $(PATCH_CASES)/$$name.log | tail -n 1 | sed "s/^/patch-cases: $$name: /"; \
-	  grep -q "eco: .*\(not in the spare map\|no net\|already in use\)" $(PATCH_CASES)/$$name.log || exit 1; \
-	done
-	@echo "patch-cases: every bad patch stopped the stage"
-endif
 
 # GDS merged with the kit's cell layouts, the SRAMs left as abstracts because the kit draws none
 $(LAYOUT)/final.gds: $(LAYOUT)/final.def flow/merge_gds.py

@@ -18,14 +18,6 @@ synth = "build/synth/owr.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# Release 1.3 changes metal and vias alone, on the base layers of release 1.2. Its start is 1.2's routed layout,
-# rebuilt from commit 4956fad by make base, and the patch may change M1 to M4 and the vias below M5.
-[frozen]
-start = "build/base/src/build/layout/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-reason = "metal-only revision: the identity values change through spare cells, with the base layers, pins, outline, ports and clock tree of 1.2 and its masks from M5 up"
-
 # Functional mode first, as the main one
 [[mode]]
 name = "func"
