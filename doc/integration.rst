@@ -86,10 +86,12 @@ Clocks and resets
      - up to 25 MHz
      - test clock, asynchronous to both. It may stay stopped in normal use.
 
-The three clocks have no phase relation, and you need not balance them
-against each other. The block synchronizes each crossing between them itself.
-Its constraints bound each crossing path to one clk period and check no hold
-on them, and chip timing should take them from the block's SDC.
+``clk`` may run from 77 MHz to 1.0 GHz, ``pclk`` from 20 to 100 MHz and
+``tck`` up to 25 MHz, in any phase relation to each other. You need not
+balance the clocks against each other, because the block synchronizes each
+crossing between them itself. Its constraints bound each crossing path to
+1 ns (one clk period at 1.0 GHz) and check no hold on them, and chip timing
+should take them from the block's SDC.
 
 Each clock has its own tree inside the block. The Liberty views carry the
 insertion delay from the ``clk`` pin to the registers, so chip timing that
@@ -140,14 +142,18 @@ budgets in func, shift and bist mode.
      - clk
      - 550 ps
      - 550 ps / 550 ps
-   * - ``scan_*`` of chains 0 to 13, ``scan_en``, ``scan_mode``
+   * - ``scan_in[13:0]``, ``scan_out[13:0]``
      - clk
      - 40% of the clk period
      - 400 ps / 4 ns
-   * - ``scan_*`` of chains 14 and 15
+   * - ``scan_in[15:14]``, ``scan_out[15:14]``
      - pclk
      - 40% of the pclk period
      - 4 ns / 4 ns
+   * - ``scan_en``, ``scan_mode``
+     - none
+     - not timed
+     - static, 0 / 1 by case analysis
    * - ``apb_*``, ``irq``
      - pclk
      - 4.5 ns
@@ -157,8 +163,11 @@ budgets in func, shift and bist mode.
      - 45% of the TCK period
      - 18 ns / 18 ns
 
-The minimum external delay is 0 on every port. ``rst_n`` and ``presetn`` are
-bounded to 1 ns without hold, because they pass through synchronizers.
+The minimum external delay is 0 on every timed port. ``rst_n`` and
+``presetn`` are bounded to 1 ns without hold, because they pass through
+synchronizers. ``scan_en`` and ``scan_mode`` are static in every timed mode,
+where case analysis holds them, so they must switch only while clk and pclk
+are stopped, as a slow scan test does between shift and capture.
 
 
 Stream neighbour

@@ -352,14 +352,24 @@ runs.
 
 ``lf_sb_x`` and ``lf_sb_y`` give the superblock's column and row and must
 stay constant through its 1536 beats. A change inside a superblock is an
-error of the source, and the output of that frame is undefined.
+error of the source, and the output of that frame is undefined, but the frame
+ends.
 ``lf_first`` is high on beat 0 of each superblock and low on the others. A
 frame begins with the first beat of superblock (0,0).
 
 If ``lf_first`` and the beat count disagree (``lf_first`` on a beat other than
-beat 0, or missing on beat 0), the block takes and discards beats up to the
-first beat of a frame and sets ``STREAM_LOST``. It does the same after a clk
-reset, where it sets ``STREAM_LOST`` only if a beat is discarded.
+beat 0, or missing on beat 0), the superblock is abandoned and its beats
+already taken are discarded. The block then takes and discards beats up to the
+next first beat of a frame (``lf_first`` on superblock (0,0)) and sets
+``STREAM_LOST``. It does the same after a clk reset, where it sets
+``STREAM_LOST`` only if a beat is discarded. Each discarded beat sets
+``STREAM_LOST`` again, so a W1C made while beats are being discarded leaves it
+set.
+
+A frame whose stream is lost ends once the superblocks that it took before the
+loss are written, with ``DONE`` and ``STREAM_LOST`` set. A frame that had
+taken no superblock when its stream was lost waits for the next first beat of
+a frame, which starts it afresh.
 
 A beat offered to an idle block reaches its first stripe-buffer write within
 six cycles of the first edge at which ``lf_valid`` is high.
@@ -407,10 +417,11 @@ keeps bits [9:2] of each sample. 8-bit content written as P010 or packed
 Bursts
 ------
 
-Each row segment of a superblock that lies inside the window is one burst,
-Y rows before CbCr rows, in the order the superblocks arrive. A segment is
-at most 64 samples, 128 bytes in P010, and spans at most nine beats, which is
-within the 256-byte burst limit. A segment that crosses a 4 KB boundary is
+Each row segment of a superblock that lies inside the window is one burst.
+The bursts go out as Y rows top to bottom, then CbCr rows top to bottom, in
+the order the superblocks arrive. A segment is at most 64 samples, 128 bytes
+in P010, and spans at most nine beats, which is within the 256-byte burst
+limit. A segment that crosses a 4 KB boundary is
 split there into two bursts.
 
 ``axi_awaddr`` is the first byte of the segment rounded down to 16 bytes. The
@@ -438,8 +449,10 @@ APB registers
 The port follows the AMBA APB Protocol Specification, with PREADY and PSLVERR
 and without PSTRB or PPROT. Accesses are 32 bits wide. Because the inputs and
 ``apb_pready`` are registered, each access has wait states, and their number
-is not fixed. Unmapped addresses read 0 and ignore writes without an error.
-All registers other than ``ID`` and ``STATUS`` reset to 0.
+is not fixed. Unmapped addresses read 0 and ignore writes, which are refused
+as the table below gives for its ranges. All registers other than ``ID`` and
+``STATUS`` reset to 0. After power-up ``STATUS`` has ``CLK_RESET`` and
+``CLK_RESET_ACTIVE`` set and its other bits clear.
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +481,7 @@ All registers other than ``ID`` and ``STATUS`` reset to 0.
    * - 0x010
      - FRAME_SIZE
      - RW
-     - [13:0] width, [29:16] height, luma samples
+     - [13:0] width, [29:16] height, luma samples, width and height at most 8,192
    * - 0x014
      - CROP_ORIGIN
      - RW
@@ -546,6 +559,9 @@ All registers other than ``ID`` and ``STATUS`` reset to 0.
      - W
      - [0] set TMPL_VALID, [1] clear TMPL_VALID, reads 0
 
+Bits outside the fields read 0, except ``TMPL_DATA3`` bits [31:24], which
+read back as written.
+
 The grain fields carry the film grain parameters of the AV1 specification,
 section 7.18.3. ``scaling_shift`` is grain_scaling_minus_8 + 8 (8 to 11),
 ``mc_identity`` is set when matrix_coefficients is MC_IDENTITY, and
@@ -557,19 +573,20 @@ sticky bits whose enables are set.
 while BIST owns the macros. ``CLK_RESET_ACTIVE`` is high while the clk domain
 is in reset and until both sides of each crossing have seen that reset.
 ``CLK_RESET`` is set by each clk-domain reset, the one at power-up included,
-so you clear it once after power-up. The sticky bits are held in the clk
-domain and cleared through the crossing.
+so you clear it once after power-up. The sticky bits other than
+``START_ABORTED`` are held in the clk domain and cleared through the crossing.
 
 Software must program even values for ``crop_top``, ``crop_left``,
-``out_width`` and ``out_height`` and keep the window inside the frame. START
+``out_width`` and ``out_height`` and keep the window inside the frame. A
+window of width or height 0 writes nothing, and the frame still ends. START
 checks only the rules in the table below. Other geometry errors give an
 undefined frame but do not stop the block.
 
 Refused accesses
 ----------------
 
-A refused access ends with ``apb_pslverr`` high and has no effect. Reads are
-always served.
+A refused access ends with ``apb_pslverr`` high and has no effect other than
+the one that the table gives. Reads are always served.
 
 .. list-table::
    :header-rows: 1
@@ -580,10 +597,12 @@ always served.
    * - write to 0x010 to 0x1FC
      - BUSY
    * - write to 0x200 to 0x220
-     - BUSY, or CLK_RESET_ACTIVE (commits and TMPL_CTRL)
+     - BUSY, or CLK_RESET_ACTIVE (commits, and TMPL_CTRL writes with bit 0 or 1 set)
+   * - W1C write to STATUS with a bit of [12:8] set
+     - CLK_RESET_ACTIVE
    * - START
      - BUSY, BIST_BUSY, CLK_RESET_ACTIVE, apply_grain set with TMPL_VALID clear, crop_left or crop_top odd, packed 10-bit with crop_left not a multiple of 4
-   * - a template commit still waiting when the clk domain is reset
+   * - a template commit still waiting when the clk domain is reset (TMPL_DATA3 keeps the written value)
      - always
 
 
@@ -648,8 +667,9 @@ each. When all 576 words are in, you write ``TMPL_CTRL`` with bit 0 set.
 
 Only ``TMPL_CTRL`` and a clk-domain reset change ``TMPL_VALID``, and a BIST
 run clears it because it overwrites the banks. A commit does not change it.
-Writing both bits of ``TMPL_CTRL`` clears the flag. The templates cannot be
-read back over APB.
+Writing both bits of ``TMPL_CTRL`` clears the flag. While BIST runs, a set of
+``TMPL_VALID`` has no effect and committed words are lost, so load the
+templates after the run. The templates cannot be read back over APB.
 
 
 Frame sequence
@@ -693,17 +713,19 @@ pulse of any length therefore resets the whole domain.
    * - ``rst_n`` alone
      - The frame and any burst are abandoned, and the AXI valids return low.
        ``TMPL_VALID`` is cleared, a BIST run is stopped and the TAP goes to
-       Test-Logic-Reset. The pclk side sets ``CLK_RESET``, clears ``BUSY``
-       without ``DONE``, reports a START not yet taken as ``START_ABORTED``
-       and ends a waiting template commit with PSLVERR.
+       Test-Logic-Reset. The reset clears ``DONE``, ``AXI_ERR``,
+       ``STREAM_LOST`` and ``TAG_ERR``. The pclk side sets ``CLK_RESET``,
+       clears ``BUSY`` without ``DONE``, reports a START not yet taken as
+       ``START_ABORTED`` and ends a waiting template commit with PSLVERR.
      - Parameter registers keep their values. After ``CLK_RESET_ACTIVE``
        falls you reload the templates and start the next frame. The stager
        discards beats up to the next frame's first beat.
    * - ``presetn`` alone
      - The parameter registers, ``IRQ_ENABLE``, ``TMPL_ADDR`` and the
        staging word return to their reset values, and ``irq`` falls. The
-       sticky status bits are kept. A template commit cut off by the reset
-       may or may not reach its bank, and that word must be written again.
+       sticky status bits other than ``START_ABORTED`` are kept. A template
+       commit cut off by the reset may or may not reach its bank, and that
+       word must be written again.
      - A running frame finishes on its captured parameters. ``BUSY`` reads 1
        until it ends and ``DONE`` is then set. ``TMPL_VALID`` and the
        templates are kept. A START not yet taken by the clk domain either
@@ -727,17 +749,19 @@ After each reset ends, an access in the first cycle is served as any other:
 * An APB access in the first pclk cycle after ``presetn`` is released sees
   the registers at their reset values and the clk domain's state, including
   ``BUSY`` of a running frame. ``apb_pready`` is held low until the
-  synchronized status is valid, so such an access ends at the sixth pclk
-  edge after the release. The reset synchronizer lets the domain out after
-  the second edge, the status synchronizers fill over the next three, and
-  ``apb_pready`` is registered.
+  synchronized status is valid, so such an access ends at the seventh pclk
+  edge after the release, or later if the clk domain must take it. The reset
+  synchronizer lets the domain out after the second edge and the status
+  synchronizers fill over edges 3 to 5. ``apb_pready`` is then registered
+  high at edge 6 and sampled by the manager at edge 7.
 * After a chip reset (both resets asserted), the first APB access after
   ``presetn`` is released reads ``CLK_RESET`` and ``CLK_RESET_ACTIVE`` set,
   even when ``rst_n`` was released first.
 * The first START or template commit after ``CLK_RESET_ACTIVE`` falls is
   accepted.
-* A TAP that leaves Test-Logic-Reset in its first TCK cycle behaves as IEEE
-  1149.1 requires, with IDCODE selected.
+* After ``rst_n`` is released the TAP stays in Test-Logic-Reset for two TCK
+  rises and follows TMS from the third. It then behaves as IEEE 1149.1
+  requires, with IDCODE selected.
 * The clk domain takes no BIST request until TCK edges have released the TAP
   from reset. A TAP whose TCK has not run since power-up therefore cannot
   start BIST or keep the clock awake.
@@ -794,8 +818,10 @@ Test port
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, in the form
 that the Arm Debug Interface Architecture Specification gives its JTAG debug
 port, with the instructions reduced to the three below. It changes
-``tap_tdo`` and ``tap_tdo_en`` on the falling edge of TCK. Capture-IR loads
-0001, and Test-Logic-Reset selects IDCODE.
+``tap_tdo`` and ``tap_tdo_en`` on the falling edge of TCK. Both are held low
+from the assertion of ``rst_n`` until TCK edges release the TAP from reset, so
+they are low after a chip reset even with TCK stopped. Capture-IR loads 0001,
+and Test-Logic-Reset selects IDCODE.
 
 .. list-table::
    :header-rows: 1
@@ -841,6 +867,6 @@ request before then has no effect. Capture-DR loads:
      - 0
 
 A run applies March C- (ten operations a word) to all 11 macros with three
-backgrounds, 3 x 10 x 256 = 7,680 cycles of clk plus a few for start and end.
-Done, pass and the fail bits hold until the next run starts. A clk reset
+backgrounds, 3 x 10 x 256 = 7,680 cycles of clk plus at most 20 for start and
+end. Done, pass and the fail bits hold until the next run starts. A clk reset
 clears them.
