@@ -159,15 +159,19 @@ scan-shift: $(DFT)/cells_L.v
 	@echo "scan: shifting every chain of $(SIM_NETLIST)"
 	@$(call simulate,owr_scan_tb,+incdir+$(DFT) $(call netlist_options,$(DFT)) $(SRAM_MODELS) $(SIM_NETLIST) tests/scan/owr_scan_tb.sv,$(DFT)/scan_shift.log)
 
-# Known control outputs after reset, on the RTL and on a netlist
+# Known control outputs after reset, on the RTL and on a netlist, once with TCK running and once with it stopped
 xprop-rtl:
 	@mkdir -p $(DFT)
 	@echo "xprop: RTL"
 	@$(call simulate,owr_xprop_tb,$(cell_options) $(SRAM_MODELS) $(XPROP_RTL) tests/xprop/owr_xprop_tb.sv,$(DFT)/xprop_rtl.log)
+	@echo "xprop: RTL, TCK stopped"
+	@$(call simulate,owr_xprop_tb,+tck_stopped $(cell_options) $(SRAM_MODELS) $(XPROP_RTL) tests/xprop/owr_xprop_tb.sv,$(DFT)/xprop_rtl_tck_stopped.log)
 
 xprop-netlist: $(DFT)/cells_L.v
 	@echo "xprop: $(SIM_NETLIST)"
 	@$(call simulate,owr_xprop_tb,$(call netlist_options,$(DFT)) $(SRAM_MODELS) $(SIM_NETLIST) tests/xprop/owr_xprop_tb.sv,$(DFT)/xprop_netlist.log)
+	@echo "xprop: $(SIM_NETLIST), TCK stopped"
+	@$(call simulate,owr_xprop_tb,+tck_stopped $(call netlist_options,$(DFT)) $(SRAM_MODELS) $(SIM_NETLIST) tests/xprop/owr_xprop_tb.sv,$(DFT)/xprop_netlist_tck_stopped.log)
 
 # Targets that the sign-off command does not measure, on the final layout and its power reports
 CHECK_DEF ?= $(LAYOUT)/final.def

@@ -362,13 +362,38 @@ package owr_bench_pkg;
       end
     endfunction
 
-    function void check_frame(owr_frame frame, string name);
+    // Leave the bytes of superblock (sb_x, sb_y) out of the planes, so that
+    // any write to them counts as stray. Only 8-bit output without a crop is
+    // mapped back to superblocks.
+    function void leave_out(owr_frame frame, int sb_x, int sb_y);
+      int stride;
+      if (frame.geom.out_format != FORMAT_8BIT || frame.geom.crop_left != 0 || frame.geom.crop_top != 0) begin
+        owr_log::fail("bench: a missing superblock needs 8-bit output without a crop");
+        return;
+      end
+      stride = int'(frame.geom.stride_y);
+      foreach (frame.y_allow[k])
+        if ((k % stride) / 64 == sb_x && (k / stride) / 64 == sb_y) begin
+          frame.y_allow[k] = 1'b0;
+          frame.y_care[k] = 8'h00;
+        end
+      stride = int'(frame.geom.stride_c);
+      foreach (frame.c_allow[k])
+        if ((k % stride) / 64 == sb_x && (k / stride) / 32 == sb_y) begin
+          frame.c_allow[k] = 1'b0;
+          frame.c_care[k] = 8'h00;
+        end
+    endfunction
+
+    // Compare a frame with the model, optionally without one superblock that never arrived
+    function void check_frame(owr_frame frame, string name, int missing_x = -1, int missing_y = -1);
       int errors_before;
       int stray;
       longint first_stray;
       errors_before = owr_log::errors;
       frame.synthesize();
       frame.pack();
+      if (missing_x >= 0) leave_out(frame, missing_x, missing_y);
       check_plane(frame, 1'b0);
       check_plane(frame, 1'b1);
       stray = 0;
@@ -378,8 +403,12 @@ package owr_bench_pkg;
           if (stray == 0) first_stray = base + k;
           stray++;
         end
-      if (stray > 0) owr_log::fail($sformatf("%s: %0d bytes written outside the planes, first at 0x%0h", name, stray, first_stray));
-      if (owr_log::errors == errors_before) owr_log::note($sformatf("%s: %0dx%0d output matches the model", name, frame.width, frame.height));
+      if (stray > 0) owr_log::fail($sformatf("%s: %0d bytes written outside the planes%s, first at 0x%0h", name, stray,
+                                             missing_x >= 0 ? " or in the missing superblock" : "", first_stray));
+      if (owr_log::errors == errors_before && missing_x >= 0)
+        owr_log::note($sformatf("%s: %0dx%0d output matches the model, superblock (%0d,%0d) left unwritten", name,
+                                frame.width, frame.height, missing_x, missing_y));
+      else if (owr_log::errors == errors_before) owr_log::note($sformatf("%s: %0dx%0d output matches the model", name, frame.width, frame.height));
       else owr_log::note($sformatf("%s: output differs from the model", name));
     endfunction
 
@@ -662,11 +691,14 @@ module owr_tb;
   real sb_accept_ns[$];
   real last_accept_ns = 0.0;
 
+  // set by the stream tests to send a beat 0 without lf_first
+  bit first_dropped = 0;
+
   function automatic void stream_drive(owr_frame frame, int sb_x, int sb_y, int beat_index);
     lf_data = frame.beat(sb_x, sb_y, beat_index);
     lf_sb_x = 8'(sb_x);
     lf_sb_y = 8'(sb_y);
-    lf_first = (beat_index == 0);
+    lf_first = (beat_index == 0) && !first_dropped;
   endfunction
 
   // Send beats first..last of a frame's superblock sequence. The order
@@ -703,12 +735,14 @@ module owr_tb;
   endtask
 
   // Check the source's own sideband: lf_first on beat 0 only, and one
-  // superblock position for all 1536 beats
+  // superblock position for all 1536 beats. The check is off while the
+  // stream tests send a broken superblock on purpose.
   int unsigned sideband_beats = 0;
   logic [15:0] sideband_position;
+  bit source_breaks = 0;
 
   always @(negedge clk) begin
-    if (lf_valid === 1'b1 && lf_ready === 1'b1) begin
+    if (lf_valid === 1'b1 && lf_ready === 1'b1 && !source_breaks) begin
       if ((sideband_beats % BEATS_PER_SB == 0) != (lf_first === 1'b1)) fail("bench source: lf_first out of step");
       if (sideband_beats % BEATS_PER_SB == 0) sideband_position = {lf_sb_y, lf_sb_x};
       else if ({lf_sb_y, lf_sb_x} !== sideband_position) fail("bench source: sideband changed inside a superblock");
@@ -2597,6 +2631,266 @@ module owr_tb;
       fail($sformatf("STATUS 0x%08h after the last frame", status));
   endtask
 
+  // Broken streams
+
+  // With TCK stopped since power-up, the TAP never leaves reset and TDO must stay off
+  bit tdo_watch = 0;
+  bit tdo_wrong = 0;
+
+  always @(negedge clk) begin
+    if (tdo_watch) begin
+      if (tap_tdo_en !== 1'b0 && !tdo_wrong) fail($sformatf("tap_tdo_en %b with TCK stopped", tap_tdo_en));
+      tdo_wrong = tap_tdo_en !== 1'b0;
+    end
+  end
+
+  // Send beats first..last of a frame's superblock order, giving up after
+  // the time-out so that a block that stops taking beats cannot stall the run
+  task automatic stream_bounded(owr_frame frame, int order[$], int first, int last, real timeout_us, string name);
+    bit finished;
+    finished = 1'b0;
+    fork
+      begin
+        fork
+          begin
+            stream_frame(frame, order, first, last);
+            finished = 1'b1;
+          end
+          #(timeout_us * 1us);
+        join_any
+        disable fork;
+      end
+    join
+    if (!finished) begin
+      fail($sformatf("%s: beats not all taken within %0.0f us", name, timeout_us));
+      lf_valid = 1'b0;
+      stream_taken = 1'b0;
+      sideband_beats = 0;
+    end
+  endtask
+
+  // Send beats first..last of one superblock, with lf_first on its beat 0 or without
+  task automatic stream_broken(owr_frame frame, int sb_x, int sb_y, int first, int last, bit with_first, string name);
+    int order[$];
+    order.push_back(sb_y * 256 + sb_x);
+    source_breaks = 1'b1;
+    first_dropped = !with_first;
+    stream_bounded(frame, order, first, last, 50.0, name);
+    first_dropped = 1'b0;
+    @(negedge clk);
+    sideband_beats = 0;
+    source_breaks = 1'b0;
+  endtask
+
+  // Check that every burst since the counts were taken has its data and response
+  function automatic void check_bursts(string name, int unsigned accepted, int unsigned answered);
+    int unsigned bursts;
+    bursts = bursts_accepted - accepted;
+    if (bursts == 0) fail($sformatf("%s: no burst written", name));
+    else if (responses_sent - answered != bursts || aw_queue.size() != 0 || b_queue.size() != 0)
+      fail($sformatf("%s: %0d bursts, %0d answered, %0d without all data", name, bursts, responses_sent - answered,
+                     aw_queue.size()));
+    else note($sformatf("%s: %0d bursts written and answered", name, bursts));
+  endfunction
+
+  // Reset a block whose frame never ended, so that the next case starts from
+  // an idle block. The last STATUS read must end before the reset, or its
+  // BUSY is counted against a frame that the reset has already ended.
+  task automatic recover(string name);
+    note($sformatf("%s: frame still running, chip reset before the next case", name));
+    repeat (5) @(negedge pclk);
+    pulse_clk_reset(8);
+    wait_clk_reset_over();
+    apb_write(REG_STATUS, 32'hff00);
+  endtask
+
+  localparam int START_FIRST = 0;
+  localparam int START_AFTER_BREAK = 1;
+  localparam int START_LAST = 2;
+
+  // Send lost_beats of superblock (0,0), then drop_beats of (1,0) with
+  // lf_first on its beat 0 when drop_beats is not 0, then the whole frame.
+  // START comes before the broken superblock, after it, or once the frame
+  // fills the slots. The frame must end with STREAM_LOST and match the model.
+  task automatic lost_then_frame(plan_t p, string name, int lost_beats, int drop_beats, int start_point);
+    owr_frame frame;
+    int order[$];
+    logic [31:0] status;
+    int unsigned accepted;
+    int unsigned answered;
+
+    frame = stimulus.make_frame(p);
+    raster_order(frame, order);
+    memory.clear();
+    program_frame(frame);
+    apb_write(REG_STATUS, 32'hff00);
+    accepted = bursts_accepted;
+    answered = responses_sent;
+    if (start_point == START_FIRST) start_frame(name);
+
+    // break superblock (0,0)
+    note($sformatf("%s: %0d beat%s of superblock (0,0)", name, lost_beats, lost_beats == 1 ? "" : "s"));
+    stream_broken(frame, 0, 0, 0, lost_beats - 1, 1'b1, name);
+    if (drop_beats > 0) begin
+      note($sformatf("%s: %0d beats of superblock (1,0), its lf_first on beat %0d of (0,0)", name, drop_beats, lost_beats));
+      stream_broken(frame, 1, 0, 0, drop_beats - 1, 1'b1, name);
+    end
+    if (start_point == START_AFTER_BREAK) start_frame(name);
+
+    // send the whole frame
+    note($sformatf("%s: whole %0dx%0d frame", name, frame.width, frame.height));
+    fork
+      stream_bounded(frame, order, 0, order.size() * BEATS_PER_SB - 1, 50.0, name);
+      if (start_point == START_LAST) begin
+        repeat (600) @(negedge pclk);
+        start_frame(name);
+      end
+    join
+
+    // judge the frame
+    wait_done(name, 100.0);
+    read_status(status);
+    if (!status[STATUS_STREAM_LOST]) fail($sformatf("%s: STREAM_LOST not set", name));
+    if (status[STATUS_BUSY]) begin
+      recover(name);
+      return;
+    end
+    check_bursts(name, accepted, answered);
+    memory.check_frame(frame, name);
+  endtask
+
+  // A 192x128 frame loses lf_first on beat 0 of its last superblock (2,1).
+  // It must end once the other five are written, and the next frame, whose
+  // superblocks follow at once and wait for their START, must run in full.
+  task automatic broken_then_next();
+    plan_t p;
+    owr_frame broken;
+    owr_frame next;
+    int order[$];
+    int next_order[$];
+    logic [31:0] status;
+    int unsigned accepted;
+    int unsigned answered;
+    bit sent;
+    bit ended;
+
+    p = owr_stimulus::plan(192, 128, 1'b1, FORMAT_8BIT);
+    p.grain = 1'b0;
+    broken = stimulus.make_frame(p);
+    raster_order(broken, order);
+    p = owr_stimulus::plan(192, 64, 1'b1, FORMAT_P010);
+    p.grain = 1'b0;
+    next = stimulus.make_frame(p);
+    raster_order(next, next_order);
+
+    memory.clear();
+    program_frame(broken);
+    apb_write(REG_STATUS, 32'hff00);
+    accepted = bursts_accepted;
+    answered = responses_sent;
+    start_frame("broken frame");
+    sent = 1'b0;
+    ended = 1'b0;
+    fork
+      begin
+        stream_bounded(broken, order, 0, 5 * BEATS_PER_SB - 1, 50.0, "broken frame");
+        note("broken frame: superblock (2,1) without lf_first");
+        stream_broken(broken, 2, 1, 0, BEATS_PER_SB - 1, 1'b0, "broken frame");
+        sent = 1'b1;
+        note("next frame streams before its START");
+        stream_bounded(next, next_order, 0, next_order.size() * BEATS_PER_SB - 1, 300.0, "next frame");
+      end
+      begin
+        wait (sent);
+        wait_done("broken frame", 200.0);
+        read_status(status);
+        if (!status[STATUS_STREAM_LOST]) fail("broken frame: STREAM_LOST not set");
+        ended = !status[STATUS_BUSY];
+        if (ended) begin
+          check_bursts("broken frame", accepted, answered);
+          memory.check_frame(broken, "broken frame", 2, 1);
+
+          // start the next frame
+          memory.clear();
+          program_frame(next);
+          apb_write(REG_STATUS, 32'hff00);
+          accepted = bursts_accepted;
+          answered = responses_sent;
+          start_frame("next frame");
+        end
+      end
+    join
+    if (!ended) begin
+      recover("broken frame");
+      return;
+    end
+
+    wait_done("next frame", 100.0);
+    read_status(status);
+    if (status[STATUS_STREAM_LOST]) fail("next frame: STREAM_LOST set");
+    check_bursts("next frame", accepted, answered);
+    memory.check_frame(next, "next frame");
+  endtask
+
+  // Superblocks abandoned part-way, a frame cut short, and TDO off with TCK stopped
+  task automatic test_stream();
+    plan_t p;
+    owr_frame frame;
+    logic [31:0] status;
+
+    // check TDO from the chip reset on
+    note("TCK stopped since power-up");
+    if (tap_tdo_en !== 1'b0) fail($sformatf("tap_tdo_en %b after the chip reset with TCK stopped", tap_tdo_en));
+    tdo_watch = 1'b1;
+    apb_write(REG_STATUS, 32'hff00);
+
+    // restart at a second lf_first of (0,0)
+    p = owr_stimulus::plan(128, 64, 1'b0, FORMAT_8BIT);
+    p.grain = 1'b0;
+    lost_then_frame(p, "restart at beat 1", 1, 0, START_FIRST);
+    p.format = FORMAT_P010;
+    lost_then_frame(p, "restart at beat 700", 700, 0, START_FIRST);
+    p.ten_bit = 1'b1;
+    p.format = FORMAT_PACKED10;
+    lost_then_frame(p, "restart at beat 1535", 1535, 0, START_FIRST);
+
+    // drop at lf_first of (1,0) inside (0,0)
+    p.format = FORMAT_8BIT;
+    lost_then_frame(p, "drop at beat 1486", 1486, 40, START_FIRST);
+
+    // frame cut short
+    broken_then_next();
+
+    // chip reset with TCK stopped
+    note("clk reset with TCK stopped");
+    pulse_clk_reset(8);
+    wait_clk_reset_over();
+    if (tap_tdo_en !== 1'b0) fail($sformatf("tap_tdo_en %b after a clk reset with TCK stopped", tap_tdo_en));
+    apb_write(REG_STATUS, 32'hff00);
+
+    // three superblocks a row, the broken one in either slot, grain on
+    stimulus.randomize_templates_quick(1'b0);
+    p = owr_stimulus::plan(192, 64, 1'b1, FORMAT_P010);
+    frame = stimulus.make_frame(p);
+    load_templates(frame);
+    lost_then_frame(p, "three wide, slot 0", 900, 0, START_FIRST);
+    p.format = FORMAT_PACKED10;
+    lost_then_frame(p, "three wide, slot 1", 1, 0, START_FIRST);
+
+    // broken superblock before START
+    p.format = FORMAT_8BIT;
+    p.grain = 1'b0;
+    lost_then_frame(p, "break before START, slot 0", 300, 0, START_AFTER_BREAK);
+    p.format = FORMAT_P010;
+    p.grain = 1'b1;
+    lost_then_frame(p, "frame before START, slot 1", 1200, 0, START_LAST);
+
+    read_status(status);
+    if (status[STATUS_BUSY] || status[STATUS_TAG_ERR] || status[STATUS_AXI_ERR])
+      fail($sformatf("STATUS 0x%08h after the last frame", status));
+    tdo_watch = 1'b0;
+  endtask
+
   // Main
 
   real watchdog_us;
@@ -2619,7 +2913,7 @@ module owr_tb;
         finish_run();
       end
     join_none
-    power_up(test_name != "bist");
+    power_up(test_name != "bist" && test_name != "stream");
     case (test_name)
       "workload": test_workload();
       "partial": test_partial();
@@ -2633,6 +2927,7 @@ module owr_tb;
       "bist": test_bist();
       "gating": test_gating();
       "frames": test_frames();
+      "stream": test_stream();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_requests();

@@ -7,9 +7,11 @@ module owr_xprop_tb;
   localparam int RESET_TCK_CYCLES = 8;
   localparam int TMS_TCK_CYCLES = 6;
   localparam int WATCH_CLK_CYCLES = 400;
+  localparam int PULSE_CLK_CYCLES = 8;
+  localparam real TCK_PERIOD_NS = 40.0;
 
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n;
   logic         lf_valid = 1'b0;
   logic         lf_ready;
   logic [63:0]  lf_data = '0;
@@ -35,7 +37,7 @@ module owr_xprop_tb;
   logic         axi_bvalid = 1'b0;
   logic         axi_bready;
   logic         pclk = 1'b0;
-  logic         presetn = 1'b0;
+  logic         presetn;
   logic         apb_psel = 1'b0;
   logic         apb_penable = 1'b0;
   logic         apb_pwrite = 1'b0;
@@ -57,10 +59,15 @@ module owr_xprop_tb;
 
   owr dut (.*);
 
+  // With +tck_stopped, TCK is held low from power-up to the end
+  bit tck_stopped;
+
+  initial tck_stopped = $test$plusargs("tck_stopped");
+
   // Run the bench clocks, each from its own phase
   always #0.5 clk = ~clk;
   always #5 pclk = ~pclk;
-  always #20 tck = ~tck;
+  always #20 tck = tck_stopped ? 1'b0 : ~tck;
 
   // Gather the control outputs, which must be 0 or 1, and the payload outputs, which must not float
   localparam int CONTROLS = 8;
@@ -95,6 +102,19 @@ module owr_xprop_tb;
   int float_seen [PAYLOADS];
   bit watching = 0;
   int failures;
+
+  // With TCK stopped the TAP stays in reset from the first rst_n on, so
+  // tap_tdo_en must be 0 in every sample, the reset included
+  int tdo_en_seen = 0;
+
+  always @(negedge clk) begin
+    if (tck_stopped && tap_tdo_en !== 1'b0) begin
+      if (tdo_en_seen == 0) begin
+        $display("owr_xprop_tb: tap_tdo_en is %b with TCK stopped at %0t ps", tap_tdo_en, $time);
+      end
+      tdo_en_seen++;
+    end
+  end
 
   function automatic bit floats(logic [WIDEST-1:0] value, int width);
     for (int index = 0; index < width; index++) begin
@@ -135,21 +155,40 @@ module owr_xprop_tb;
       float_seen[port] = 0;
     end
 
-    // Hold both resets and TMS high from power-up
-    $display("owr_xprop_tb: rst_n and presetn low, tap_tms high for %0d TCK cycles", RESET_TCK_CYCLES);
-    repeat (RESET_TCK_CYCLES) @(negedge tck);
+    // Assert both resets just after power-up. A reset that is low from time 0 gives the asynchronous resets no falling
+    // edge, and with TCK stopped the TAP's reset synchronizer would then never be reset.
+    #0.1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+
+    // Hold both resets and TMS high from power-up. A stopped TCK is stood in for by the time of its cycles.
+    $display("owr_xprop_tb: rst_n and presetn low, tap_tms high for %0d TCK cycles%s", RESET_TCK_CYCLES,
+             tck_stopped ? " of time, TCK stopped" : "");
+    if (tck_stopped) #(RESET_TCK_CYCLES * TCK_PERIOD_NS * 1ns);
+    else repeat (RESET_TCK_CYCLES) @(negedge tck);
 
     // Release the resets, then keep TMS high long enough to reset the TAP by itself
     rst_n = 1'b1;
     presetn = 1'b1;
     $display("owr_xprop_tb: resets released at %0t ps, tap_tms high for %0d more TCK cycles", $time, TMS_TCK_CYCLES);
-    repeat (TMS_TCK_CYCLES) @(negedge tck);
+    if (tck_stopped) #(TMS_TCK_CYCLES * TCK_PERIOD_NS * 1ns);
+    else repeat (TMS_TCK_CYCLES) @(negedge tck);
     tap_tms = 1'b0;
 
     // Watch every output with all inputs idle
     $display("owr_xprop_tb: watching the outputs for %0d clk cycles from %0t ps", WATCH_CLK_CYCLES, $time);
     watching = 1;
     repeat (WATCH_CLK_CYCLES) @(negedge clk);
+
+    // Pulse rst_n once more with TCK still stopped and keep watching
+    if (tck_stopped) begin
+      $display("owr_xprop_tb: rst_n low for %0d clk cycles at %0t ps, then %0d more clk cycles", PULSE_CLK_CYCLES, $time,
+               WATCH_CLK_CYCLES);
+      rst_n = 1'b0;
+      repeat (PULSE_CLK_CYCLES) @(negedge clk);
+      rst_n = 1'b1;
+      repeat (WATCH_CLK_CYCLES) @(negedge clk);
+    end
     watching = 0;
 
     // Judge every port
@@ -162,8 +201,14 @@ module owr_xprop_tb;
     for (int port = 0; port < PAYLOADS; port++) begin
       failures += float_seen[port] != 0;
     end
+    if (tck_stopped) begin
+      $display("owr_xprop_tb: tap_tdo_en with TCK stopped %s",
+               tdo_en_seen == 0 ? "0 in every sample" : $sformatf("not 0 in %0d samples", tdo_en_seen));
+      failures += tdo_en_seen != 0;
+    end
     if (failures == 0) begin
-      $display("owr_xprop_tb: PASS %0d control outputs known, no output floats", CONTROLS);
+      $display("owr_xprop_tb: PASS %0d control outputs known, no output floats%s", CONTROLS,
+               tck_stopped ? ", tap_tdo_en 0 with TCK stopped" : "");
     end else begin
       $error("owr_xprop_tb: FAIL %0d outputs unknown or floating", failures);
     end
