@@ -16,8 +16,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=partial", "+test=idle", "+test=tiles", "+test=formats", "+test=axi",
-                 "+test=resets", "+test=apb", "+test=tap", "+test=bist +sram_stuck=u_tmpl.g_bank[3].u_bank.u_macro", "+test=gating", "+test=frames",
-                 "+test=stream"]
+                 "+test=resets", "+test=apb", "+test=tap", "+test=bist +sram_stuck=u_tmpl.g_bank[3].u_bank.u_macro", "+test=gating", "+test=frames"]
   },
   "spec": null,
   "model": "tb/owr_model.sv",

@@ -2889,6 +2889,9 @@ module owr_tb;
     if (status[STATUS_BUSY] || status[STATUS_TAG_ERR] || status[STATUS_AXI_ERR])
       fail($sformatf("STATUS 0x%08h after the last frame", status));
     tdo_watch = 1'b0;
+
+    // clear the sticky bits for the tests that follow in the same run
+    apb_write(REG_STATUS, 32'hff00);
   endtask
 
   // Main
@@ -2913,7 +2916,8 @@ module owr_tb;
         finish_run();
       end
     join_none
-    power_up(test_name != "bist" && test_name != "stream");
+    // The frames run takes the broken streams first, with TCK stopped, because the bench has twelve runs at most.
+    power_up(test_name != "bist" && test_name != "frames" && test_name != "stream");
     case (test_name)
       "workload": test_workload();
       "partial": test_partial();
@@ -2926,7 +2930,10 @@ module owr_tb;
       "tap": test_tap();
       "bist": test_bist();
       "gating": test_gating();
-      "frames": test_frames();
+      "frames": begin
+        test_stream();
+        test_frames();
+      end
       "stream": test_stream();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
