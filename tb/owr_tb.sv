@@ -691,14 +691,14 @@ module owr_tb;
   real sb_accept_ns[$];
   real last_accept_ns = 0.0;
 
-  // set by the stream tests to send a beat 0 without lf_first
-  bit first_dropped = 0;
+  // superblock (y * 256 + x) that the stream tests send without lf_first, or -1
+  int first_dropped = -1;
 
   function automatic void stream_drive(owr_frame frame, int sb_x, int sb_y, int beat_index);
     lf_data = frame.beat(sb_x, sb_y, beat_index);
     lf_sb_x = 8'(sb_x);
     lf_sb_y = 8'(sb_y);
-    lf_first = (beat_index == 0) && !first_dropped;
+    lf_first = (beat_index == 0) && (sb_y * 256 + sb_x != first_dropped);
   endfunction
 
   // Send beats first..last of a frame's superblock sequence. The order
@@ -2669,17 +2669,23 @@ module owr_tb;
     end
   endtask
 
+  // Send beats first..last of an order with the source check off, and
+  // without lf_first on beat 0 of the superblock dropped (y * 256 + x, or -1)
+  task automatic stream_unchecked(owr_frame frame, int order[$], int first, int last, int dropped, string name);
+    source_breaks = 1'b1;
+    first_dropped = dropped;
+    stream_bounded(frame, order, first, last, 50.0, name);
+    first_dropped = -1;
+    @(negedge clk);
+    sideband_beats = 0;
+    source_breaks = 1'b0;
+  endtask
+
   // Send beats first..last of one superblock, with lf_first on its beat 0 or without
   task automatic stream_broken(owr_frame frame, int sb_x, int sb_y, int first, int last, bit with_first, string name);
     int order[$];
     order.push_back(sb_y * 256 + sb_x);
-    source_breaks = 1'b1;
-    first_dropped = !with_first;
-    stream_bounded(frame, order, first, last, 50.0, name);
-    first_dropped = 1'b0;
-    @(negedge clk);
-    sideband_beats = 0;
-    source_breaks = 1'b0;
+    stream_unchecked(frame, order, first, last, with_first ? -1 : order[0], name);
   endtask
 
   // Check that every burst since the counts were taken has its data and response
@@ -2759,28 +2765,34 @@ module owr_tb;
     memory.check_frame(frame, name);
   endtask
 
-  // A 192x128 frame loses lf_first on beat 0 of its last superblock (2,1).
-  // It must end once the other five are written, and the next frame, whose
-  // superblocks follow at once and wait for their START, must run in full.
-  task automatic broken_then_next();
-    plan_t p;
+  // A frame sends its first kept superblocks whole and then the next one in
+  // raster order without lf_first, with no gap between them. START comes
+  // before the stream, or after it when start_late is set. The frame must end
+  // once the kept ones are written, and the next frame, whose superblocks
+  // follow at once and wait for their START, must run in full.
+  task automatic broken_then_next(plan_t broken_plan, int kept, bit start_late, plan_t next_plan);
     owr_frame broken;
     owr_frame next;
     int order[$];
     int next_order[$];
+    int missing_x;
+    int missing_y;
+    string name;
+    string next_name;
     logic [31:0] status;
     int unsigned accepted;
     int unsigned answered;
     bit sent;
     bit ended;
 
-    p = owr_stimulus::plan(192, 128, 1'b1, FORMAT_8BIT);
-    p.grain = 1'b0;
-    broken = stimulus.make_frame(p);
+    broken = stimulus.make_frame(broken_plan);
     raster_order(broken, order);
-    p = owr_stimulus::plan(192, 64, 1'b1, FORMAT_P010);
-    p.grain = 1'b0;
-    next = stimulus.make_frame(p);
+    order = order[0:kept];
+    missing_x = order[kept] % 256;
+    missing_y = order[kept] / 256;
+    name = $sformatf("frame broken at (%0d,%0d)%s", missing_x, missing_y, start_late ? ", late START" : "");
+    next_name = $sformatf("frame after (%0d,%0d)%s", missing_x, missing_y, start_late ? ", late START" : "");
+    next = stimulus.make_frame(next_plan);
     raster_order(next, next_order);
 
     memory.clear();
@@ -2788,27 +2800,28 @@ module owr_tb;
     apb_write(REG_STATUS, 32'hff00);
     accepted = bursts_accepted;
     answered = responses_sent;
-    start_frame("broken frame");
+    if (!start_late) start_frame(name);
     sent = 1'b0;
     ended = 1'b0;
     fork
       begin
-        stream_bounded(broken, order, 0, 5 * BEATS_PER_SB - 1, 50.0, "broken frame");
-        note("broken frame: superblock (2,1) without lf_first");
-        stream_broken(broken, 2, 1, 0, BEATS_PER_SB - 1, 1'b0, "broken frame");
+        note($sformatf("%s: %0d superblock%s whole, then (%0d,%0d) without lf_first", name, kept, kept == 1 ? "" : "s",
+                       missing_x, missing_y));
+        stream_unchecked(broken, order, 0, (kept + 1) * BEATS_PER_SB - 1, order[kept], name);
         sent = 1'b1;
-        note("next frame streams before its START");
-        stream_bounded(next, next_order, 0, next_order.size() * BEATS_PER_SB - 1, 300.0, "next frame");
+        note($sformatf("%s: streams before its START", next_name));
+        stream_bounded(next, next_order, 0, next_order.size() * BEATS_PER_SB - 1, 300.0, next_name);
       end
       begin
         wait (sent);
-        wait_done("broken frame", 200.0);
+        if (start_late) start_frame(name);
+        wait_done(name, 200.0);
         read_status(status);
-        if (!status[STATUS_STREAM_LOST]) fail("broken frame: STREAM_LOST not set");
+        if (!status[STATUS_STREAM_LOST]) fail($sformatf("%s: STREAM_LOST not set", name));
         ended = !status[STATUS_BUSY];
         if (ended) begin
-          check_bursts("broken frame", accepted, answered);
-          memory.check_frame(broken, "broken frame", 2, 1);
+          check_bursts(name, accepted, answered);
+          memory.check_frame(broken, name, missing_x, missing_y);
 
           // start the next frame
           memory.clear();
@@ -2816,25 +2829,26 @@ module owr_tb;
           apb_write(REG_STATUS, 32'hff00);
           accepted = bursts_accepted;
           answered = responses_sent;
-          start_frame("next frame");
+          start_frame(next_name);
         end
       end
     join
     if (!ended) begin
-      recover("broken frame");
+      recover(name);
       return;
     end
 
-    wait_done("next frame", 100.0);
+    wait_done(next_name, 100.0);
     read_status(status);
-    if (status[STATUS_STREAM_LOST]) fail("next frame: STREAM_LOST set");
-    check_bursts("next frame", accepted, answered);
-    memory.check_frame(next, "next frame");
+    if (status[STATUS_STREAM_LOST]) fail($sformatf("%s: STREAM_LOST set", next_name));
+    check_bursts(next_name, accepted, answered);
+    memory.check_frame(next, next_name);
   endtask
 
   // Superblocks abandoned part-way, a frame cut short, and TDO off with TCK stopped
   task automatic test_stream();
     plan_t p;
+    plan_t next;
     owr_frame frame;
     logic [31:0] status;
 
@@ -2858,8 +2872,27 @@ module owr_tb;
     p.format = FORMAT_8BIT;
     lost_then_frame(p, "drop at beat 1486", 1486, 40, START_FIRST);
 
-    // frame cut short
-    broken_then_next();
+    // frame cut short at its last superblock
+    p = owr_stimulus::plan(192, 128, 1'b1, FORMAT_8BIT);
+    p.grain = 1'b0;
+    next = owr_stimulus::plan(192, 64, 1'b1, FORMAT_P010);
+    next.grain = 1'b0;
+    broken_then_next(p, 5, 1'b0, next);
+
+    // Break (1,0) right behind (0,0), while the offsets of (0,0) are still
+    // being computed. The break must then wait in the offset queue, and only
+    // one marker may be queued for the whole run of discarded beats.
+    p = owr_stimulus::plan(128, 64, 1'b0, FORMAT_8BIT);
+    p.grain = 1'b0;
+    next = owr_stimulus::plan(64, 64, 1'b1, FORMAT_P010);
+    next.grain = 1'b0;
+    broken_then_next(p, 1, 1'b0, next);
+
+    // Start the same case only after (1,0) is discarded, so that (0,0) waits
+    // for START at the head of the offset queue. A marker for every discarded
+    // beat would overwrite that entry, and the frame would then take the
+    // first superblock of the next frame.
+    broken_then_next(p, 1, 1'b1, next);
 
     // chip reset with TCK stopped
     note("clk reset with TCK stopped");
