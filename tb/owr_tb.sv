@@ -2766,11 +2766,13 @@ module owr_tb;
   endtask
 
   // A frame sends its first kept superblocks whole and then the next one in
-  // raster order without lf_first, with no gap between them. START comes
-  // before the stream, or after it when start_late is set. The frame must end
-  // once the kept ones are written, and the next frame, whose superblocks
-  // follow at once and wait for their START, must run in full.
-  task automatic broken_then_next(plan_t broken_plan, int kept, bit start_late, plan_t next_plan);
+  // raster order without lf_first, with no gap between them. The beats of the
+  // broken superblock follow each other at once, or with gap idle cycles
+  // between them. START comes before the stream, or after it when start_late
+  // is set. The frame must end once the kept ones are written, and the next
+  // frame, whose superblocks follow at once and wait for their START, must
+  // run in full.
+  task automatic broken_then_next(plan_t broken_plan, int kept, bit start_late, plan_t next_plan, int gap = 0);
     owr_frame broken;
     owr_frame next;
     int order[$];
@@ -2784,14 +2786,17 @@ module owr_tb;
     int unsigned answered;
     bit sent;
     bit ended;
+    real pace;
+    string variant;
 
     broken = stimulus.make_frame(broken_plan);
     raster_order(broken, order);
     order = order[0:kept];
     missing_x = order[kept] % 256;
     missing_y = order[kept] / 256;
-    name = $sformatf("frame broken at (%0d,%0d)%s", missing_x, missing_y, start_late ? ", late START" : "");
-    next_name = $sformatf("frame after (%0d,%0d)%s", missing_x, missing_y, start_late ? ", late START" : "");
+    variant = {start_late ? ", late START" : "", gap > 0 ? $sformatf(", %0d idle between beats", gap) : ""};
+    name = $sformatf("frame broken at (%0d,%0d)%s", missing_x, missing_y, variant);
+    next_name = $sformatf("frame after (%0d,%0d)%s", missing_x, missing_y, variant);
     next = stimulus.make_frame(next_plan);
     raster_order(next, next_order);
 
@@ -2807,7 +2812,18 @@ module owr_tb;
       begin
         note($sformatf("%s: %0d superblock%s whole, then (%0d,%0d) without lf_first", name, kept, kept == 1 ? "" : "s",
                        missing_x, missing_y));
-        stream_unchecked(broken, order, 0, (kept + 1) * BEATS_PER_SB - 1, order[kept], name);
+        if (gap == 0) begin
+          stream_unchecked(broken, order, 0, (kept + 1) * BEATS_PER_SB - 1, order[kept], name);
+        end else begin
+          stream_unchecked(broken, order, 0, kept * BEATS_PER_SB - 1, order[kept], name);
+
+          // pace the broken superblock
+          pace = stream_pace;
+          stream_pace = 1.0 / (gap + 1);
+          stream_credit = 0.0;
+          stream_unchecked(broken, order, kept * BEATS_PER_SB, (kept + 1) * BEATS_PER_SB - 1, order[kept], name);
+          stream_pace = pace;
+        end
         sent = 1'b1;
         note($sformatf("%s: streams before its START", next_name));
         stream_bounded(next, next_order, 0, next_order.size() * BEATS_PER_SB - 1, 300.0, next_name);
@@ -2878,6 +2894,7 @@ module owr_tb;
     next = owr_stimulus::plan(192, 64, 1'b1, FORMAT_P010);
     next.grain = 1'b0;
     broken_then_next(p, 5, 1'b0, next);
+    broken_then_next(p, 5, 1'b0, next, 2);
 
     // Break (1,0) right behind (0,0), while the offsets of (0,0) are still
     // being computed. The break must then wait in the offset queue, and only
@@ -2887,12 +2904,17 @@ module owr_tb;
     next = owr_stimulus::plan(64, 64, 1'b1, FORMAT_P010);
     next.grain = 1'b0;
     broken_then_next(p, 1, 1'b0, next);
+    broken_then_next(p, 1, 1'b0, next, 1);
 
     // Start the same case only after (1,0) is discarded, so that (0,0) waits
-    // for START at the head of the offset queue. A marker for every discarded
-    // beat would overwrite that entry, and the frame would then take the
-    // first superblock of the next frame.
+    // for START at the head of the offset queue. A second marker would
+    // overwrite that entry, and the frame would then never end. The paced
+    // runs leave the source idle between the discarded beats, because a
+    // stager that reopens the stream in an idle cycle marks the break again
+    // at every beat that follows a pause.
     broken_then_next(p, 1, 1'b1, next);
+    broken_then_next(p, 1, 1'b1, next, 1);
+    broken_then_next(p, 1, 1'b1, next, 3);
 
     // chip reset with TCK stopped
     note("clk reset with TCK stopped");
