@@ -105,7 +105,7 @@ one file.
      - Cells (LANES=4)
    * - ``owr_stager``
      - clk_st
-     - takes beats, assembles words, fills a free slot, announces each superblock
+     - takes beats, assembles words, fills a free slot, announces each stored superblock
      - 2,000
    * - ``owr_stripe_buf``
      - clk_g
@@ -172,8 +172,11 @@ zero and the second rewrites it whole, because the macros have no write mask.
 
 After a clk-domain reset, or when the beat count and ``lf_first`` disagree,
 the stager accepts and discards beats up to the first beat of a frame
-(superblock 0,0 with ``lf_first``) and reports ``STREAM_LOST``. It uses the
-frame size to know where a frame ends.
+(superblock 0,0 with ``lf_first``) and reports ``STREAM_LOST``. A superblock
+is announced to the offset unit only when its last beat is stored, so a
+superblock abandoned part-way never reaches the offset unit's queue. When a
+stream breaks after a frame's first superblock was stored, the stager puts a
+break marker into the same queue, behind that frame's last stored superblock.
 
 A beat that arrives at an idle block reaches its first stripe-buffer write
 within six cycles. The count starts at the first edge at which ``lf_valid`` is
@@ -350,9 +353,11 @@ macros in parallel at 1.0 GHz with all-zero, all-one and checkerboard
 backgrounds, and keeps a fail bit per macro. While BIST owns the macros, the
 wrappers' ``bist_sel`` switches the macro ports to the BIST engine.
 
-The ID register and the IDCODE tell the releases apart. Release 1.3 is a
-metal-only revision of release 1.2, so its ports, registers and timing are
-those of 1.2, and only the two identity values differ.
+The ID register and the IDCODE tell release 1.3 and later from earlier
+parts. Release 1.3 is a metal-only revision of release 1.2, so its ports,
+registers and timing are those of 1.2, and only the two identity values
+differ. Release 1.4 keeps the values of 1.3, so they do not tell 1.4 from
+1.3.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +365,7 @@ those of 1.2, and only the two identity values differ.
 
    * - Value
      - Releases 1.0 to 1.2
-     - Release 1.3
+     - Releases 1.3 and 1.4
    * - ID register (APB 0x000)
      - 0x4F575201
      - 0x4F575202
@@ -383,6 +388,16 @@ with the previous frame's seed and geometry.
 for a START do not count. The frame ends when all its superblocks,
 ceil(W/64) x ceil(H/64) of them, have been read and all bursts have their
 responses. ``DONE`` is then set.
+
+A frame whose stream is lost ends early. The offset unit takes a break marker
+as soon as it reaches the head of the queue and passes it to frame control
+only if the frame that took the superblocks ahead of it is still armed. Frame
+control then ends the frame once no slot that it took waits to be read and
+the back end has drained. A marker behind a frame that has taken nothing, or
+that has already ended, is dropped, so a frame whose first superblock was
+abandoned waits for the next one. The queue holds four entries, because a
+marker can wait between a first superblock held for its START and the next
+superblock.
 
 A BIST request waits until no frame is busy and no superblock waits in the
 stripe buffer, so no streamed data is lost. While it waits outside a frame,
@@ -529,7 +544,9 @@ The TAP also resets when TMS is high for five TCK cycles. At power-up TCK
 may be stopped, and the TAP flops then hold random values, including a BIST
 request. The clk domain therefore ignores BIST requests, both for start and
 for wake, until its synchronized copy of the TAP reset shows that TCK edges
-have released the TAP.
+have released the TAP. For the same reason ``tap_tdo`` and ``tap_tdo_en`` are
+gated by the TAP's reset, so both are low from the assertion of ``rst_n``
+until TCK releases the TAP.
 
 Crossings
 ---------
@@ -803,10 +820,14 @@ the mean clock arrival at the registers.
      - tck
      - 18 ns (45%)
      - 22 ns in, 2 ns out
-   * - scan
+   * - scan chains
      - clk, pclk in shift
      - 4 ns (40%)
      - 6 ns
+
+``scan_en`` and ``scan_mode`` are static in every timed mode, where case
+analysis holds them, so they are not timed and must switch only while clk and
+pclk are stopped.
 
 Because ``tap_tdo`` and ``tap_tdo_en`` are launched on the falling edge of
 TCK, only half a period less the 18 ns external delay is left for them.
