@@ -7,10 +7,10 @@ layers alone. The decap cells fill the free row space of the logic band and
 the channels and hold charge on the rails against the current steps of the
 clock gates that open and close on frame starts, wakes and APB writes. Neither
 changes the netlist's function: the bench, equivalence and every timing mode
-see the same design as release 1.1.
+see the same design as they would without them.
 
-Every figure below comes from the routed layout of run signoff-6 (layout
-route6), read by ``scripts/check_spares.py`` on ``final.def``.
+Every figure below comes from the routed layout of release 1.4 (layout
+route7, run signoff-14), read by ``scripts/check_spares.py`` on ``final.def``.
 
 Spare clusters
 --------------
@@ -59,14 +59,16 @@ and a site is kept only where a logic cell lies within 30 um. Each cluster is la
 in two rows of about 4.5 um, and detailed placement settles it among the logic.
 
 ===============================================  =================
-Figure (run signoff-6)                           Value
+Figure (run signoff-14)                          Value
 ===============================================  =================
 clusters, all complete                           82
 spare gates and flops                            984
 tie cells                                        164
-functional standard cells                        74,128
+functional standard cells                        73,895
 spare share of the functional cells              1.33% (at least 1%)
-farthest functional cell from a whole cluster    18.9 um (at most 30 um)
+farthest functional cell from a whole cluster    19.0 um (at most 30 um)
+farthest functional cell from a spare AO22       17.7 um
+farthest from a spare of any other kind          17.2 to 18.7 um
 ===============================================  =================
 
 The distance of a cell to a cluster is the largest distance from the cell's
@@ -76,10 +78,10 @@ cluster lies within it.
 ================  ======
 Distance          Cells
 ================  ======
-0 to 5 um         8,231
-5 to 10 um        38,049
-10 to 15 um       25,402
-15 to 20 um       2,446
+0 to 5 um         7,510
+5 to 10 um        38,366
+10 to 15 um       25,375
+15 to 20 um       2,644
 ================  ======
 
 The spare map, ``doc/spare_map.csv``, lists every spare cell with its
@@ -90,63 +92,29 @@ whenever the layout is rebuilt.
 Using a spare cell
 ------------------
 
-A metal-only change is a Tcl script of edits that the patch stage applies to
-the routed layout of the base release (``flow/metal_patch.tcl``, run by
-``make final``). Release 1.3's script is ``flow/patch_1_3.tcl``. The script
-uses only the procedures of ``flow/eco_edits.tcl``:
+A metal-only change is a Tcl script of edits that a patch stage applies to
+the routed layout of its base release. Release 1.3 was made so on the base
+layers of 1.2. Its stage (``flow/metal_patch.tcl``), the edit procedures of
+``flow/eco_edits.tcl``, its edits (``flow/patch_1_3.tcl``), the cone
+comparison (``scripts/cone_diff.py``) and the layout comparison
+(``scripts/def_diff.py``) stay in the tree but are not part of the build.
+They run from commit f0868e0, where ``make final`` rebuilds the base and
+applies the patch, and a later metal-only release of 1.4 would point them at
+route7. Run record 011 describes the stage and its checks.
 
-* ``eco_spare CLUSTER KIND`` takes a spare from the spare map, and stops the
-  stage if the map does not list it, or if it is already in use (an input off
-  the cluster's ``spare_cNNN_lo`` net, or its output on a net).
-* ``eco_new_net NAME`` makes the net for a spare's output.
-* ``eco_connect INSTANCE PIN NET`` moves one pin, spare or not, onto a net
-  that must exist. Connect a spare's input to ``spare_cNNN_hi`` for a
-  constant 1, and a logic cell's input to ``spare_cNNN_lo`` or
-  ``spare_cNNN_hi`` where only a constant changes.
+The edit procedures take a spare from the spare map, and stop if the map does
+not list it or if it is already in use (an input off the cluster's
+``spare_cNNN_lo`` net, or its output on a net). Connect a spare's input to
+``spare_cNNN_hi`` for a constant 1, and a logic cell's input to
+``spare_cNNN_lo`` or ``spare_cNNN_hi`` where only a constant changes. Take the
+cluster nearest the logic that changes. A spare flop needs a leaf clock net
+of its domain near the cluster, and its hold must be checked at FF with the
+new wires. The stage ``make eco ECO_EDITS=FILE`` takes the fill out and puts
+decap back, so it changes the base layers and serves a base-layer release
+only.
 
-The stage holds the wires of every other net, routes the nets whose pins
-changed on M2 to M4 and compares the result with the base layout
-(``scripts/def_diff.py``). It fails if a cell was added, removed, moved or
-resized, or if a wire or via from V4 up changed. Take the cluster nearest the
-logic that changes from the spare map. A spare flop needs a leaf clock net of
-its domain near the cluster, and its hold must be checked at FF with the new
-wires. ``make patch-cases`` shows the stage stopping on a spare outside the
-map, a net that does not exist, and a spare already in use. The older stage
-``make eco ECO_EDITS=FILE`` takes the fill out and puts decap back, so it
-changes the base layers and serves a base-layer release only.
-
-Release 1.3 uses four spares (run signoff-9, ``make spare-map``):
-
-==========  ==================  ====================================================
-Cluster     Spare               Use
-==========  ==================  ====================================================
-c059        ``inv0``            complement of ``_047160_`` (the word address is ID)
-c059        ``ao22``            next value of ``u_regs.apb_prdata[0]``
-c077        ``ao22``            next value of ``u_regs.apb_prdata[1]``
-c034        ``ao22``            next value of ``u_tap.dr_shift[29]``
-==========  ==================  ====================================================
-
-The tie-low net of c034 also drives the B input of ``_082658_``, the AO21
-whose capture term loaded IDCODE bit 28. The map's ``state`` column reads
-``used`` for the four spares, ``tie`` for a tie cell whose net now reaches
-logic, and ``free`` for the rest.
-
-A partly used cluster no longer counts as a whole cluster, so the coverage
-target is measured against the 79 clusters that are complete and unused. The
-check also reports, for each kind, the farthest functional cell from a free
-spare of that kind, partly used clusters included:
-
-===============================================  ==================
-Figure (run signoff-9, release 1.3)              Value
-===============================================  ==================
-clusters complete and unused, partly used        79, 3
-spare gates and flops free                       980
-functional standard cells, used spares included  74,132
-spare share of the functional cells              1.32% (at least 1%)
-farthest functional cell from a whole cluster    25.1 um (at most 30 um)
-farthest functional cell from a free AO22        23.6 um
-farthest from a free spare of any other kind     17.2 to 18.6 um
-===============================================  ==================
+Release 1.4 uses no spare. The map's ``state`` column reads ``free`` for
+every spare and ``tie`` for the tie cells.
 
 Decoupling capacitance
 ----------------------
@@ -162,8 +130,8 @@ one to three sites after routing, as before.
 Region         Rows      Cells      Free       Decap      Filler      Decap of
                (um2)     (um2)      (um2)      (um2)      (um2)       free area
 =============  ========  =========  =========  =========  ==========  ==========
-logic band     20,611.2  8,230.0    12,381.2   11,888.4   492.7       96.0%
-channels       10,244.3  3,978.6    6,265.7    6,013.0    252.6       96.0%
+logic band     20,611.2  8,218.0    12,393.3   11,876.5   516.8       95.8%
+channels       10,244.3  3,984.7    6,259.6    6,005.6    254.0       95.9%
 =============  ========  =========  =========  =========  ==========  ==========
 
 The logic band holds the rows above the top edge of the south row of macros
@@ -185,20 +153,20 @@ every cell at every corner (``make decap-capacitance``). A ``DECAPx10`` holds
 =============  ============  ============
 Region         Decap at SS   Decap at TT
 =============  ============  ============
-logic band     167.7 pF      193.2 pF
-channels       84.9 pF       97.8 pF
-whole block    252.6 pF      291.0 pF
+logic band     167.3 pF      192.8 pF
+channels       84.8 pF       97.7 pF
+whole block    252.1 pF      290.5 pF
 =============  ============  ============
 
 Full load switches, per cycle, a capacitance of P / (V\ :sup:`2` f) at SS,
-with the power P of the sign-off power check (run signoff-6) and V = 0.63 V,
+with the power P of the sign-off power check (run signoff-14) and V = 0.63 V,
 f = 1 GHz:
 
 =======================================  =========  ==============  ===============
 Load                                     P (mW)     Switched (pF)   Decap / switched
 =======================================  =========  ==============  ===============
-standard cells                           19.712     49.7            5.1
-standard cells and the SRAM estimate     87.517     220.5           1.15
+standard cells                           19.571     49.3            5.1
+standard cells and the SRAM estimate     87.249     219.8           1.15
 =======================================  =========  ==============  ===============
 
 The SRAM share rests on the specification's estimate of each macro's power,
