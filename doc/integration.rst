@@ -11,17 +11,19 @@ rules are in the interface specification (Adare-OWR interface), and the
 budgets behind the numbers below are derived in the Adare-OWR output writer
 specification.
 
-Unless a figure names another run, it comes from the routed layout route6p,
-the layout of release 1.3: route6 of release 1.2 (the RTL of commit 8de50e8,
-with spare cells and decap added in layout) with a metal patch of 15 pclk and
-tck nets that changes the identity values. The views, the BIST and TAP runs,
-the scan chains and the power and IR figures of full load, partial load and
-idle come from run signoff-9, ``make signoff`` on a clean checkout of commit
-87a9fde, which ended with SIGNOFF PASS (run record "011 Release 1.3: a metal
-revision on the base layers of 1.2" in ``runs/``; this is called the route6p
-hand-off build below). The BIST power comes from ``make power-bist`` on
-route6, which has the same clk logic and wires, in a build of the working
-tree of commit 5b70768 (run record 010).
+Unless a figure names another run, it comes from the routed layout route7,
+the layout of release 1.4. The flow built it from the RTL of commit a1e9791 on
+the frozen outline and floorplan of release 1.2, with spare cells and decap
+added in layout. The views, the BIST and TAP runs, the scan chains and the
+power and IR figures of full load, partial load and idle come from run
+signoff-14, ``make signoff`` on a clean checkout of commit 446074f, which ended
+with SIGNOFF PASS (run record "012 Release 1.4: broken streams, TDO with TCK
+stopped, scan budget" in ``runs/``). This build is called the route7 hand-off
+build (run signoff-14) below. The BIST power comes from ``make power-bist`` on
+a build of route7 in the working tree, whose DEF equals that of run
+signoff-14. The power runs behind the tables of the power analysis (Power and
+IR drop, section Results) came from the folders of run signoff-12 on the same
+layout.
 
 Pins
 ====
@@ -60,8 +62,8 @@ east edges and on M5 on the north edge. The south edge has no pins.
      - macro row
 
 Your wires may use M1 to M7 up to the pins, because the block routes signals
-on M1 to M7 alone. M8 and M9 carry the block's power grid. The route6p
-hand-off build read these sides and layers back from the LEF
+on M1 to M7 alone. M8 and M9 carry the block's power grid. The route7
+hand-off build (run signoff-14) read these sides and layers back from the LEF
 (``make views``).
 
 
@@ -95,11 +97,12 @@ should take them from the block's SDC.
 
 Each clock has its own tree inside the block. The Liberty views carry the
 insertion delay from the ``clk`` pin to the registers, so chip timing that
-uses them sees the tree. At zero input slew and a rising clock it is 354 to
-424 ps at SS, 263 to 311 ps at TT and 209 to 247 ps at FF (route6p
-hand-off build, ``make views``). The ``pclk`` tree takes 191 to 207 ps at SS,
-where route4 took 101 to 115 ps, because release 1.1 puts the pclk register
-groups behind clock gates.
+uses them sees the tree. At zero input slew and a rising clock it is 355 to
+428 ps at SS, 262 to 314 ps at TT and 210 to 254 ps at FF (route7 hand-off
+build, run signoff-14, ``make views``), where route6p gave 354 to 424 ps at
+SS. The ``pclk`` tree takes 140 to 157 ps at SS, where route6p took 191 to
+207 ps and route4 101 to 115 ps. It is longer than on route4 because release
+1.1 puts the pclk register groups behind clock gates.
 
 ``rst_n`` and ``presetn`` can be asserted without a clock. Because the resets
 inside are synchronous, a reset takes effect only while its clock runs, and
@@ -226,20 +229,21 @@ Test port
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and takes 45% of
 the TCK period as external delay. ``tap_tdo`` changes on the falling edge of
 TCK, and ``tap_tdo_en`` is high only in Shift-IR and Shift-DR, which lets you
-join several TDOs on one line. IDCODE is 0x20A7E001 from release 1.3 and
-0x10A7E001 in releases 1.0 to 1.2. Its manufacturer field (bits [11:1]) is
+join several TDOs on one line. IDCODE is 0x20A7E001 in releases 1.3 and 1.4
+and 0x10A7E001 in releases 1.0 to 1.2. Its manufacturer field (bits [11:1]) is
 zero, so the chip's boundary-scan description must name the block by its part
 number (bits [27:12], 0x0A7E). The BIST instruction and register are described
 in the interface specification.
 
 Release 1.3 is a metal-only revision of release 1.2 and behaves the same at
-every port, so the identity values are the only way to tell the two apart:
+every port, so the identity values are the only way to tell the two apart.
+Release 1.4 keeps the values of 1.3, so they do not tell 1.4 from 1.3:
 
 * Software reads the ID register at APB address 0x000: 0x4F575202 is a 1.3
-  part and 0x4F575201 a part of release 1.0, 1.1 or 1.2.
+  or 1.4 part and 0x4F575201 a part of release 1.0, 1.1 or 1.2.
 * The test floor shifts out the IDCODE after Test-Logic-Reset, which selects
-  it. The version field (bits [31:28]) is 2 on a 1.3 part and 1 on earlier
-  parts, while the part number and manufacturer field stay the same. A
+  it. The version field (bits [31:28]) is 2 on a 1.3 or 1.4 part and 1 on
+  earlier parts, while the part number and manufacturer field stay the same. A
   boundary-scan description that checks the whole IDCODE must list both
   values, or mask the version field.
 
@@ -297,9 +301,9 @@ test again with bit 5 of word 200 of one macro's model stuck at 1
 (``BIST_STUCK``, the offset store by default). The last run passes only when
 every BIST result of the bench reads exactly that macro's fail bit and done.
 Each bench run of the BIST test makes 11 BIST runs (at an idle block, beside a
-waiting frame and beside START at eight delays). In the route6p hand-off
-build, ``make bist-tap`` gave the first three rows below, as it did on
-route4 and route5. The T2 row is from route3, because the hand-off build plants the
+waiting frame and beside START at eight delays). In the route7 hand-off
+build (run signoff-14), ``make bist-tap`` gave the first three rows below, as
+it did on route4, route5 and route6p. The T2 row is from route3, because the hand-off build plants the
 fault in the offset store only.
 
 .. list-table::
@@ -322,7 +326,7 @@ fault in the offset store only.
      - 0x0802 in all 11 runs (fail bit 11)
      - BENCH PASS, check PASS
 
-The first lines of the stuck run's log and its check on route6p read::
+The first lines of the stuck run's log and its check on route7 read::
 
    owr_tb.dut.u_offset.u_store.u_macro: bit 5 of word 200 stuck at 1
    [23811.3 ns] first run: BIST register 0x2002 after about 7680 ns
@@ -352,11 +356,11 @@ scan ports.
    * - Chains
      - Clock
      - Ports
-     - Length in route6p
+     - Length in route7
    * - 14
      - clk
      - ``scan_in[13:0]``, ``scan_out[13:0]``
-     - 1,030 to 1,031 flops
+     - 1,033 to 1,034 flops
    * - 2
      - pclk
      - ``scan_in[15:14]``, ``scan_out[15:14]``
@@ -384,13 +388,13 @@ states of activity.
      - Standard-cell power at SS
    * - Full load
      - 8K60 10-bit, grain on all planes, AXI never stalled
-     - 19.71 mW
+     - 19.57 mW
    * - Partial load
      - 4K60 8-bit out, grain on
-     - 6.27 mW
+     - 6.21 mW
    * - Idle
      - clk running, root gate closed, no traffic
-     - 0.622 mW
+     - 0.610 mW
    * - BIST
      - all 11 macros accessed every cycle for 7,680 cycles
      - 10.18 mW
@@ -398,15 +402,16 @@ states of activity.
      - every clock gate forced open while ``rst_n`` is asserted
      - not measured
 
-The full-load figure comes from the sign-off power check of run signoff-9,
+The full-load figure comes from the sign-off power check of run signoff-14,
 the partial and idle figures from the power runs beside it
-(``make power-runs``), each equal to route6's at the precision shown, and the
-BIST figure from ``make power-bist`` on route6, over the first BIST pass. At
-idle no macro enable or clock pin toggles (route6p, ``make sram-idle`` in run
-signoff-9), and the macros draw only leakage. Release 1.0 (route4) drew 21.20, 7.72, 0.735 and 13.42 mW in these
-four states, and release 1.1 (route5) 19.86, 6.38, 0.630 and 10.34 mW; release
-1.1 gates the frame copy, the SRAM wrappers' write data and the pclk register
-groups. The decap cells of release 1.2 have no Liberty view and are not in
+(``make power-runs``), and the BIST figure from ``make power-bist`` on the
+working-tree build of route7, over the first BIST pass. At idle no macro
+enable or clock pin toggles (route7, ``make sram-idle`` in run signoff-14),
+and the macros draw only leakage. Release 1.0 (route4) drew 21.20, 7.72,
+0.735 and 13.42 mW in these four states, release 1.1 (route5) 19.86, 6.38,
+0.630 and 10.34 mW, and release 1.3 (route6p) 19.71, 6.27, 0.622 and
+10.18 mW, its BIST figure measured on route6. Release 1.1 gates the frame
+copy, the SRAM wrappers' write data and the pclk register groups. The decap cells of release 1.2 have no Liberty view and are not in
 these figures (about 1.1 uW of leakage at SS by circuit simulation).
 
 SRAM power is an estimate, because the kit's macros have no power view. The
@@ -445,10 +450,11 @@ If the chip's array falls elsewhere on the block, its M9 straps must be moved
 to the real bump columns and the IR analysis repeated.
 
 The block's static drop limit is 2.4% per rail at full load (3% at 1.25 times
-full-load power), or 15 mV at 0.63 V, measured from its bump pads. Route6p
-reached 9.3 mV (1.47%) on VDD and 9.7 mV (1.54%) on VSS at full load in run
-signoff-9, as route6 did in run signoff-6, and route6 8.4 mV on VDD and 8.1 mV
-on VSS in its BIST run. The drop in
+full-load power), or 15 mV at 0.63 V, measured from its bump pads. Route7
+reached 9.3 mV (1.48%) on VDD and 9.8 mV (1.56%) on VSS at full load in run
+signoff-14, where route6p reached 9.3 mV (1.47%) and 9.7 mV (1.54%) in run
+signoff-9. In its BIST run route7 reached 8.4 mV on VDD and 8.1 mV on VSS, as
+route6 did. The drop in
 the package and above the pads adds to it and must come out of the chip's own
 share.
 
@@ -512,7 +518,7 @@ the LEF and the three Liberty views must have the same 429 ports with the same
 directions. The clock-to-output of every output must fall from SS to TT to FF,
 and each SDC must set its mode's clk period and ``scan_en``. The arcs it
 compares, at the smallest input slew and load of each table, late values, in
-the route6p hand-off build (equal to route6's):
+the route7 hand-off build (run signoff-14):
 
 .. list-table::
    :header-rows: 1
@@ -523,24 +529,27 @@ the route6p hand-off build (equal to route6's):
      - ``lf_valid`` setup to clk
      - Outputs faster than the corner above
    * - SS
-     - 529.99 ps
-     - +1.61 ps
+     - 515.67 ps
+     - +40.88 ps
      - 
    * - TT
-     - 380.36 ps
-     - -23.78 ps
+     - 372.56 ps
+     - +7.15 ps
      - 211 of 211
    * - FF
-     - 296.54 ps
-     - -32.23 ps
+     - 293.63 ps
+     - -6.68 ps
      - 211 of 211
 
 Both arcs include the block's clock tree, which is why the setup is negative
-at TT and FF. At SS the ``lf_valid`` arc reads +1.61 ps, where route5 read
--70.57 ps and route4 -8.77 ps. Its input path was placed anew on route6, and
-the finishing stage swapped two of its cells from LVT to RVT for hold, which
-slows it at SS. The arc was not traced further. The 400 ps budget of the
-stream inputs holds in every mode in the sign-off run. On route4 the clock to
-``axi_awvalid`` arc read 582.44 ps at SS. The route6p hand-off build extracted each corner's SPEF first, by the rule of ``make spef``, which
-``make views`` calls. The three files came out alike, because the kit has one
+at FF. At SS the ``lf_valid`` arc reads +40.88 ps, where route6p read
++1.61 ps, route5 -70.57 ps and route4 -8.77 ps. On route6 its input path was
+placed anew, and the finishing stage swapped two of its cells from LVT to RVT
+for hold, which slowed it at SS. Route7 was placed anew from synthesis, and
+its finishing stage swapped no cell. The arc was not traced further. The
+400 ps budget of the stream inputs holds in every mode in the sign-off run.
+The clock to ``axi_awvalid`` arc read 529.99 ps at SS on route6p and
+582.44 ps on route4. The route7 hand-off build (run signoff-14) extracted each
+corner's SPEF first, by the rule of ``make spef``, which ``make views``
+calls. The three files came out alike, because the kit has one
 set of wire values, so the corners differ in cell delays alone.
