@@ -78,7 +78,7 @@ First review
        March. An injected macro fault sets one fail bit.
      - passes: ``bist`` run, stuck bit in T3 sets its fail bit alone, on the RTL and, in the sign-off gate
        simulation of route3, of route4 (run signoff-4, run record 008), of route5 (run signoff-5, run
-       record 009) of route6 (run signoff-6, run record 010) and of route6p (run signoff-9, run record 011), on the synthesized and routed netlists (four starts each). ``make bist-gate`` passes on the RTL with and without the stuck bit (104,865 busy cycles,
+       record 009) of route6 (run signoff-6, run record 010), of route6p (run signoff-9, run record 011) and of route7 (run signoff-14, run record 012), on the synthesized and routed netlists (four starts each). ``make bist-gate`` passes on the RTL with and without the stuck bit (104,865 busy cycles,
        neither enable ever low) and fails on the patches that take BIST out of the root's close condition or
        the back-end enable
    * - DR5
@@ -92,9 +92,9 @@ First review
        period less that latency.
      - Sign-off timing (clocks, port skew) at SS and FF, and the skew script
        after the clock tree.
-     - passes: sign-off clocks check (skew 52.6 ps, port skew 20.9 ps against 50) of route6p in run signoff-9 (run
-       record 011), as of route6 in run signoff-6 (run record 010); route5 read 39.1 ps and 29.6 ps in run signoff-5 (run record 009), route4 read 34.0 ps and 20.2 ps in run signoff-4 (run record 008), and route3 25.9 ps and
-       10.7 ps; 54.7 ps at SS over registers and SRAM clock pins by the skew script on route6 and route6p
+     - passes: sign-off clocks check (skew 38.5 ps, port skew 19.6 ps against 50) of route7 in run signoff-14 (run
+       record 012); route6p and route6 read 52.6 ps and 20.9 ps (runs signoff-9 and signoff-6); route5 read 39.1 ps and 29.6 ps in run signoff-5 (run record 009), route4 read 34.0 ps and 20.2 ps in run signoff-4 (run record 008), and route3 25.9 ps and
+       10.7 ps; 56.2 ps at SS over registers and SRAM clock pins by the skew script on route7 (54.7 ps on route6 and route6p)
    * - DR6
      - VSS bumps offset by 25 um from a VDD array gave 18 VDD and 10 VSS
        bumps on 290 x 145 um, with no VSS along the south edge over the
@@ -118,8 +118,8 @@ First review
        ``+test=partial``, ratio at most 0.40. ``make gate-counters``:
        open-cycle counters of the root and both branch gates in
        ``+test=partial``, with the open cycles in which the unit had no work.
-     - passes on route6p: partial load at 31.8% of full-load standard-cell power at SS (run signoff-9,
-       run record 011); route6 read 31.8% (run signoff-6, run record 010); route5 read 32.1% (run signoff-5), route4 36.4% (run signoff-4) and route3 38.7% (run record 006).
+     - passes on route7: partial load at 31.7% of full-load standard-cell power at SS (run signoff-14,
+       run record 012); route6p and route6 read 31.8% (run signoff-6, run record 010); route5 read 32.1% (run signoff-5), route4 36.4% (run signoff-4) and route3 38.7% (run record 006).
        ``make gate-counters`` on the RTL over the 166,450-cycle window: root open 99.9%, stager 79.3%,
        back end 19.3%, no branch gate open for more than one cycle after its work ends, and no
        register-group gate open for more than one cycle with no load of its group
@@ -169,9 +169,9 @@ First review
        (about 2,000 cells).
      - Skew script over registers and macro clock pins, hold slack at FF in
        sign-off timing.
-     - passes: SRAM clocks 2.2 to 21.5 ps early at SS on route6p (skew script beside run signoff-9, run record 011), as on route6,
-       hold +9.9 ps at FF in ``make reports``, and the sign-off slack check passed with +9.2 ps of hold at FF
-       (runs signoff-6 and signoff-9); route5 had 11.6 to 20.3 ps and +4.9 ps (run record 009), route4 13.6 to 23.3 ps and
+     - passes: SRAM clocks 7.1 to 21.4 ps early at SS on route7 (skew script beside run signoff-14, run record 012),
+       hold +10.2 ps at FF in ``make reports``, and the sign-off slack check passed with +9.9 ps of hold at FF
+       (run signoff-14); route6 and route6p had 2.2 to 21.5 ps and +9.2 ps (runs signoff-6 and signoff-9); route5 had 11.6 to 20.3 ps and +4.9 ps (run record 009), route4 13.6 to 23.3 ps and
        +6.0 ps (run records 007 and 008)
    * - DR13
      - The kit's SRAM model ORs writes into the array and drives X when
@@ -283,7 +283,7 @@ The fixed plan was reviewed again and six more cases were found.
      - passes: sign-off IR on route3, VDD 1.55% (9.8 mV), VSS 1.57% (9.9 mV) (run record 006); route1 had read
        3.47% and 3.34%; on route4 VDD 1.83% (11.5 mV), VSS 1.62% (10.2 mV) at full load (run signoff-4, run
        record 008); on route5 VDD 1.48% (9.3 mV), VSS 1.54% (9.7 mV) at full load (run signoff-5, run record
-       009); on route6 VDD 1.47% (9.3 mV), VSS 1.54% (9.7 mV) (run signoff-6, run record 010), and the same on route6p (run signoff-9, run record 011)
+       009); on route6 VDD 1.47% (9.3 mV), VSS 1.54% (9.7 mV) (run signoff-6, run record 010), and the same on route6p (run signoff-9, run record 011); on route7 VDD 1.48% (9.3 mV), VSS 1.56% (9.8 mV) (run signoff-14, run record 012)
 
 
 Closure review
@@ -323,7 +323,7 @@ pass and changed.
        AXI and scan ports have budgets in all three modes. The constraints
        already gave them.
      - Constraint items of the early and the whole sign-off run
-     - passes: 34 sdc items in the early run on route6's placement (CI), and the sdc check of route6p in run signoff-9 (run record 011)
+     - passes: 34 sdc items in the early run on route7's placement (CI), and the sdc check of route7 in run signoff-14 (run record 012)
    * - DR17
      - Die sized from the netlist. The floorplan derived the die from cell
        area at 54%, so any netlist change moved the outline.
@@ -332,7 +332,7 @@ pass and changed.
        49,730) and the floorplan takes it as given. Utilization is
        reported.
      - Die-area goal of the sign-off run, CI floorplan check
-     - passes: CI floorplan check (315.36 x 157.68 um); the die-area goal, 49,726 um2 against at most 49,730, in run signoff-9 (run record 011)
+     - passes: CI floorplan check (315.36 x 157.68 um); the die-area goal, 49,726 um2 against at most 49,730, in run signoff-14 (run record 012)
 
 
 Release 1.3 review
@@ -360,7 +360,8 @@ gives the result of release 1.3 (run signoff-9, run record 011).
        0x4F575201 and 0x10A7E001. Nothing else changes.
      - ``+test=apb`` and ``+test=tap`` of the bench, on the RTL and in the
        gate simulation of the routed netlist
-     - passes in signoff-9 on the routed netlist of the patch
+     - passes in signoff-9 on the routed netlist of the patch, and in
+       signoff-14 on route7
    * - DR19
      - Metal-only change. The engineering change stage takes the fill out
        and puts decap back, so any change made with it alters the base
@@ -371,8 +372,9 @@ gives the result of release 1.3 (run signoff-9, run record 011).
        wires, routes the changed nets on M2 to M4 and fails if a cell or a
        wire from V4 up changed. The sign-off run judges it with ``[frozen]``.
      - ``make final``, ``make patch-cases``, sign-off frozen
-     - passes in signoff-9: no cell added, removed, moved or resized, 15
-       nets rerouted, M5 to M9 and V5 to V8 unchanged
+     - passed in signoff-9: no cell added, removed, moved or resized, 15
+       nets rerouted, M5 to M9 and V5 to V8 unchanged. Release 1.4 has
+       new base layers, and the stage runs from commit f0868e0
    * - DR20
      - Skew rise not traced. Skew within clk rose from 39.1 ps (route5) to
        52.6 ps (route6) with no new flop on the tree.
@@ -380,10 +382,13 @@ gives the result of release 1.3 (run signoff-9, run record 011).
      - Traced in run record 011: the SRAM tap step hung the clock buffers
        of stripe banks 0 and 1 on a BUFx4 that the tree builder had sized
        for one load, which made six ungated registers below it 13 to 15 ps
-       late. The fix belongs to the next base-layer release, since it needs
-       a larger buffer.
+       late. The fix needs a larger buffer, so it waits for a base-layer
+       release.
      - Skew script and sign-off clocks
-     - open until a base-layer release; skew stays under the 80 ps limit
+     - open: release 1.4 has new base layers but takes only its four mends,
+       so the fix was not built. Route7 reads 38.5 ps (sign-off clocks) and
+       56.2 ps (skew script at SS), and whether its tree has the same loaded
+       buffer was not checked
    * - DR21
      - Hold at an estimate. The worst hold of 1.2 (+9.2 ps at FF) ends at
        the address pin of template bank 3, timed on the SRAM's typical view
@@ -392,4 +397,76 @@ gives the result of release 1.3 (run signoff-9, run record 011).
      - None in metal: the kit has no fast view of the macros. The SDC
        derates the typical view, and the margin stays listed as an estimate.
      - Sign-off slack
-     - open; unchanged in signoff-9
+     - on route7 the worst hold is a scan hop (+9.9 ps at FF), and the worst
+       hold at an SRAM pin is +10.8 ps, still an estimate (signoff-14)
+
+
+Release 1.4 review
+==================
+
+Release 1.3 was read again against the interface specification and the
+integration notes, and four faults were shown on concrete inputs. All four
+change the RTL or the constraints, so release 1.4 is a new layout with new
+base layers. The status gives the result of run signoff-14 (run record 012).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 26 17 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR22
+     - Abandoned superblock. A 128x64 frame is started, superblock (0,0)
+       breaks off after 1 to 1535 beats and the whole frame follows. The
+       stager had announced the broken superblock to the offset unit at its
+       first beat, the stale entry took the frame's armed take, superblock
+       (1,0) never got its offsets and BUSY stayed high. Three superblocks
+       wide, the offset queue overflowed.
+     - high
+     - The stager announces a superblock once its last beat is stored, so an
+       abandoned one is never queued, in either slot, before or after START.
+     - the stream cases at the start of ``+test=frames``: breaks after 1,
+       700 and 1535 beats, a second ``lf_first``, both slots, a loss before
+       START
+     - passes on the RTL and in the gate simulation of signoff-14
+   * - DR23
+     - Frame that never ends. A 192x128 frame whose superblock (2,1) comes
+       without ``lf_first`` writes five superblocks and then waits for slot
+       releases that never come, so BUSY stays high until ``rst_n``.
+     - high
+     - The stager queues a break marker behind the last stored superblock of
+       a broken frame. The offset unit passes it to frame control if the
+       frame that took those superblocks is still armed, and the frame ends
+       once its slots are read and the back end has drained, with ``DONE``
+       and ``STREAM_LOST``.
+     - the stream cases of ``+test=frames``: the broken 192x128 frame ends
+       within 200 us with superblock (2,1) unwritten, and the next frame runs
+       in full
+     - passes on the RTL and in the gate simulation of signoff-14
+   * - DR24
+     - TDO enable with TCK stopped. The TDO flops reset synchronously on the
+       falling TCK edge, so with TCK held low a power-up value of 1 on
+       ``tap_tdo_en`` survived every chip reset.
+     - medium
+     - ``tap_tdo`` and ``tap_tdo_en`` are gated by the TAP's reset
+       synchronizer, which ``rst_n`` clears at once. The TAP's state machine
+       keeps its synchronous reset.
+     - ``+test=frames``, with TCK stopped from power-up; the four-state reset
+       bench with ``+tck_stopped``, on the RTL and on the routed netlist
+     - passes in signoff-14
+   * - DR25
+     - Scan control budget claimed, not timed. Every mode held ``scan_en``
+       and ``scan_mode`` by case analysis, so their 40% input budget timed no
+       path, while the integration notes gave it in every mode.
+     - low
+     - Listed as not timed. Both ports are static in every timed mode and
+       must switch only while clk and pclk are stopped. Timing ``scan_en`` in
+       shift mode against clk would also bound its paths to the pclk chains
+       as clk-to-pclk crossings of 1 ns, which a 4 ns budget cannot meet, so
+       it needs a constraint of its own for each chain clock.
+     - Integration notes, Port budgets
+     - open: not timed in any mode
