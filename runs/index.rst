@@ -162,3 +162,53 @@ decided something are linked in the last column.
      - 0
      - 26,605 um2 with macros, 55.8%
      - 011 Release 1.3: a metal revision on the base layers of 1.2
+   * - signoff-10
+     - a1e9791 (route7; flow of 08cfda4, new base layers)
+     - route7 built from a clean checkout of cc89d70; stopped after the lvs check with every check so far passing, since the bench still lacked the broken-stream cases
+     - +25.7 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - none (48 edges over the derated capacity, all with free tracks)
+     - 0
+     - 26,599 um2 with macros, 55.8%
+     - 012 Release 1.4: broken streams, TDO with TCK stopped, scan budget
+   * - signoff-11
+     - a1e9791 (route7)
+     - route7 built from a clean checkout of a110065; stopped after the design check failed (13 bench runs, at most 12)
+     -
+     -
+     -
+     - as signoff-10
+     -
+     - as signoff-10
+     - 012 Release 1.4: broken streams, TDO with TCK stopped, scan budget
+   * - signoff-12
+     - a1e9791 (route7)
+     - route7 built from a clean checkout of 53a438f, whole run SIGNOFF PASS with every own check; a stager mutant survived the bench
+     - +25.7 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - as signoff-10
+     - 0
+     - 26,599 um2 with macros, 55.8%
+     - 012 Release 1.4: broken streams, TDO with TCK stopped, scan budget
+   * - signoff-13
+     - a1e9791 (route7)
+     - route7 built from a clean checkout of 42d7f7e, whole run SIGNOFF PASS with every own check; the same stager mutant survived
+     - +25.7 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - as signoff-10
+     - 0
+     - 26,599 um2 with macros, 55.8%
+     - 012 Release 1.4: broken streams, TDO with TCK stopped, scan budget
+   * - signoff-14
+     - a1e9791 (route7)
+     - route7 built from a clean checkout of 446074f, whole run SIGNOFF PASS with every own check; the stager mutant caught
+     - +25.7 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - as signoff-10
+     - 0
+     - 26,599 um2 with macros, 55.8%
+     - 012 Release 1.4: broken streams, TDO with TCK stopped, scan budget

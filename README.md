@@ -11,161 +11,187 @@ and an IEEE 1149.1 test port.
 ![Placed and routed layout](doc/layout.png)
 
 The picture, drawn by `flow/picture.tcl` (`make build/layout/final.png`, copied
-to `doc/layout.png`), shows route6p, the routed layout of release 1.3 built in
-run signoff-9, on the frozen outline of 315.36 x 157.68 um: the ten 256x128
+to `doc/layout.png`), shows route7, the routed layout of release 1.4 (its DEF
+equal byte for byte to that of run signoff-14), on the frozen outline of 315.36 x 157.68 um: the ten 256x128
 macros stand along the south edge, stripe banks S0 to S5 and template banks T0
 to T3 from west to east, and the 256x32 offset store sits above the joint of
 S5 and T0. Decap cells fill the free row space, and 82 clusters of spare cells
 stand among the logic, as `doc/spares.png` shows (`make spare-map`, with the
-map in `doc/spare_map.csv` and the description in `doc/spares.rst`). Route6p
-is route6, the layout of release 1.2, with a metal patch through four of the
-spare cells, which `doc/patch_1_3.png` shows with the rerouted nets
-(`make patch-picture`).
+map in `doc/spare_map.csv` and the description in `doc/spares.rst`).
 
 ## Targets and results
 
-**Signed off, release 1.3.** Run signoff-9, `make signoff` on a clean
-checkout of commit 87a9fde with `build/` linked to an empty folder, rebuilt
-route6 of release 1.2 from commit 4956fad (equal byte for byte to its
-recorded DEF), applied the metal patch, and ended with SIGNOFF PASS (30
-checks passed, frozen among them; antenna, rebuilt, levels and record had
-nothing to judge) and every own check passing. Its record equals that of
-signoff-8, committed at 87a9fde. The release run of 1.3, `make release` on a
-clean checkout of the commit that holds this record and run record 011, ran at
-commit c7a6b4b and ended with SIGNOFF PASS under the release bars (31 checks passed, the record check's 18 among them, frozen 15 of 15). The table gives the figures of signoff-9 and of the own checks beside
-it (run record "011 Release 1.3: a metal revision on the base layers of 1.2").
-The timing tables of the hand-off come from `make reports` on a build of the
-working tree of commit 76bafbd whose DEF is equal byte for byte to that of
-signoff-9. The BIST and shift power figures of `doc/power.rst` are those of
-route6 (release 1.2), since the patch changes 15 nets of pclk and tck and no
-clk path. SRAM power rests on the specification's estimates of 3.5 mW per
-256x128 and 1.5 mW per 256x32 macro, because the kit's macros have a typical
-view only.
+**Signed off, release 1.4.** Run signoff-14, `make signoff` on a clean
+checkout of commit 446074f with `build/` linked to an empty folder, built
+route7 from synthesis to GDS and the views and ended with SIGNOFF PASS (29
+checks passed; frozen, antenna, rebuilt, levels and record had nothing to
+judge) and every own check passing, in 45 minutes. Its record is
+committed in `runs/signoff.csv`. No release run (`make release`) had been
+made when this table was written. The table gives the figures of signoff-14 and of
+the own checks beside it (run record "012 Release 1.4: broken streams, TDO
+with TCK stopped, scan budget"). The timing tables of the hand-off come from
+`make reports` on a working-tree build whose DEF, netlist and SPEF are equal
+byte for byte to those of the sign-off runs, and `doc/power.rst` from the
+power folders of signoff-12 on the same layout. SRAM power rests on the
+specification's estimates of 3.5 mW per 256x128 and 1.5 mW per 256x32 macro,
+because the kit's macros have a typical view only.
 
-| Target (from the requirements) | Measured on route6p (release 1.3) | Source | Met |
+| Target (from the requirements) | Measured on route7 (release 1.4) | Source | Met |
 |---|---|---|---|
-| clk 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty, in func, shift and bist | +32.2 ps at func and bist SS, +381.9 ps at shift SS (sign-off slack, 63 items); +23.3 ps at func SS in `make reports` with the flow's extraction | sign-off slack, `make reports` | yes |
-| hold at SS, TT and FF with 8 ps uncertainty | +9.2 ps at FF (an SRAM address pin, every mode), +24.2 ps at SS (sign-off slack); +9.9 ps at FF in `make reports` | sign-off slack, `make reports` | yes |
+| clk 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty, in func, shift and bist | +25.7 ps at func and bist SS, +379.9 ps at shift SS (sign-off slack, 63 items); +18.7 ps at func SS in `make reports` with the flow's extraction | sign-off slack, `make reports` | yes |
+| hold at SS, TT and FF with 8 ps uncertainty | +9.9 ps at FF (a scan hop in the AXI manager, every mode), +26.0 ps at SS (sign-off slack); +10.2 ps at FF in `make reports` | sign-off slack, `make reports` | yes |
 | PCLK 100 MHz and TCK 25 MHz, asynchronous | every crossing synchronized and bounded to one clk period | sign-off crossings and exceptions | yes |
-| skew within clk at most 80 ps | 52.6 ps, port skew 20.9 ps (sign-off clocks); 54.7 ps at SS and 28.7 ps at FF over registers and SRAM clock pins (skew script) | sign-off clocks, skew script | yes |
-| SRAM clock pins at most 30 ps ahead of their registers (specification) | 2.2 to 21.5 ps at SS, -0.2 to 8.9 ps at FF | skew script | yes |
-| port budgets: stream 400 ps, AXI 550 ps, APB 4.5 ns, TAP 45%, scan 40%, in every mode | every port constrained and met in func, shift and bist | sign-off sdc (34 items), constrained and clocks | yes |
+| skew within clk at most 80 ps | 38.5 ps, port skew 19.6 ps (sign-off clocks); 56.2 ps at SS and 37.3 ps at FF over registers and SRAM clock pins (skew script) | sign-off clocks, skew script | yes |
+| SRAM clock pins at most 30 ps ahead of their registers (specification) | 7.1 to 21.4 ps at SS, -1.0 to 11.5 ps at FF | skew script | yes |
+| port budgets: stream 400 ps, AXI 550 ps, APB 4.5 ns, TAP 45% in every mode; scan 40% (the project's own budget) | every port constrained and met in func, shift and bist, except `scan_en` and `scan_mode`, which every mode holds by case analysis: they are static in each timed mode and not timed, and must switch only while clk and pclk are stopped | sign-off sdc (34 items), constrained and clocks | yes; the scan controls' budget is not timed |
 | modes: functional, scan shift at 100 MHz, BIST at 1.0 GHz | three modes timed at SS, TT and FF | sign-off slack and corners | yes |
-| 8K60 throughput, 2.99 Gsamples/s | 3.914 Gsamples/s saturated over a 7680 x 64 frame, LANES = 4 | bench workload run, sign-off goal | yes |
+| 8K60 throughput, 2.99 Gsamples/s | 3.913 Gsamples/s saturated over a 7680 x 64 frame, LANES = 4 | bench workload run, sign-off goal | yes |
 | first stripe-buffer write within 6 cycles of a beat at an idle block | 5 edges in every wake | latency bench | yes |
-| about 50,000 placed standard cells (an estimate), 11 SRAM macros | 75,276 placed cells (74,132 functional, 4 of them used spares, and 1,144 spare and tie cells; taps, end caps, fill and decap not counted), 11 macros | sign-off placement figures | size corrected in record 001 |
+| about 50,000 placed standard cells (an estimate), 11 SRAM macros | 75,043 placed cells (73,895 functional and 1,148 spare and tie cells; taps, end caps, fill and decap not counted), 11 macros | sign-off placement figures | size corrected in record 001 |
 | outline 2:1 at 54% utilization | 315.36 x 157.68 um (49,726 um2), frozen; 55.8% after routing | floorplan check, die-area goal | yes |
 | stream on west, AXI4 on east, APB and TAP on north | 85 pins west, 221 east, 123 north, on M4 and M5 | floorplan check, views check | yes |
 | signals M1 to M7, M8 and M9 power | no signal wire above M7, no router violation | sign-off routing | yes |
-| static IR drop 3% per rail at 1.25x full load, bumps at 50 um | full load VDD 1.47% (9.3 mV), VSS 1.54% (9.7 mV), so 1.84% and 1.92% at 1.25 times; BIST VDD 1.33%, VSS 1.29%; shift VDD 0.82%, VSS 0.79% (own solver) | sign-off ir, own solver | yes |
-| idle standard-cell power at most 15% of full load | 0.622 mW against 19.713 mW, 3.2% | sign-off power, ratio script | yes |
-| partial load (4K60, 8-bit out, grain on) at most 40% of full load | 6.272 mW, 31.8% | sign-off power, ratio script | yes |
-| at least 92% of flops behind clock gates | 99.1% (15,477 of 15,612) | own check on the routed netlist | yes |
+| static IR drop 3% per rail at 1.25x full load, bumps at 50 um | full load VDD 1.48% (9.3 mV), VSS 1.56% (9.8 mV), so 1.85% and 1.95% at 1.25 times; BIST VDD 1.33%, VSS 1.29%; shift VDD 0.82%, VSS 0.79% (own solver) | sign-off ir, own solver | yes |
+| idle standard-cell power at most 15% of full load | 0.610 mW against 19.571 mW, 3.1% | sign-off power, ratio script | yes |
+| partial load (4K60, 8-bit out, grain on) at most 40% of full load | 6.212 mW, 31.7% | sign-off power, ratio script | yes |
+| at least 92% of flops behind clock gates | 99.1% (15,526 of 15,661) | own check on the routed netlist | yes |
 | no SRAM enable toggles while idle | no enable or clock of the 11 macros moves in 10,000 idle cycles | idle run on the routed netlist | yes |
-| SLVT at most 32% of cells | 0% of 74,136 cells (the functional cells, the four used spares and the four tie cells that feed logic), and of the other 1,140 spare cells | own check on the routed DEF | yes |
-| scan: 16 chains within one domain, longest at most 10% above the mean | 14 clk chains of 1,030 to 1,031 and 2 pclk chains of 552 flops, mean 970.6; 128 bits shift through each | scan chain check and shift bench | yes |
-| BIST on all 11 macros through the test port | March C- passes on the final netlist; a stuck bit in the offset store reads as fail bit 13 alone | `make bist-tap`, sign-off gate simulation | yes |
+| SLVT at most 32% of cells | 0% of the 73,895 functional cells, and of the 1,148 spare and tie cells | own check on the routed DEF | yes |
+| scan: 16 chains within one domain, longest at most 10% above the mean | 14 clk chains of 1,033 to 1,034 and 2 pclk chains of 552 flops, mean 973.7; 128 bits shift through each | scan chain check and shift bench | yes |
+| BIST on all 11 macros through the test port | March C- passes on the final netlist; a stuck bit in template bank 3 reads as fail bit 13 alone | `make bist-tap`, sign-off gate simulation | yes |
 | DRC and LVS | LVS passed; DRC passed on the 103 of 512 windows that the command draws | sign-off drc and lvs | yes, DRC sampled |
 
-Full-load power is 87.52 mW at SS, of which 67.80 mW is the SRAM estimate.
+Full-load power is 87.25 mW at SS, of which 67.68 mW is the SRAM estimate.
 
-Release 1.3 has targets of its own (run record 011). The `[frozen]` section of
-`signoff/owr.toml` starts from route6 as `make base` rebuilds it, keeps base
-layers, pins, pin order, outline, ports and clock tree, holds M5 to M9 and V5
-to V8, and lists no `except`.
+Release 1.4 mends three faults of 1.3 in the RTL and states the scan
+controls' budget truly (design review DR22 to DR25). Its targets are the
+interface specification's rules that 1.3 broke:
 
-| Target of release 1.3 | 1.2 (signoff-6) | 1.3 (signoff-9) | Met |
+| Target of release 1.4 | 1.3 | 1.4 (signoff-14) | Met |
 |---|---|---|---|
-| SIGNOFF PASS with `[frozen]`, every own check passing | SIGNOFF PASS, frozen not applicable | SIGNOFF PASS, frozen 15 of 15 items; own checks none failed | yes |
-| no cell added, removed, moved or resized | | cells_added, cells_removed, cells_moved, cells_resized 0 (sign-off frozen) | yes |
-| masks changed at most M1 to M4 and the vias below M5 | | wires of 15 nets on M1 to M4, vias V1 to V3; M5 to M9 and V5 to V8 unchanged (sign-off frozen), V4 unchanged (`scripts/def_diff.py`) | yes |
-| clk setup and hold each within 5 ps of 1.2's, neither below zero; pclk, tck and shift met | +32.2 ps, +9.2 ps | +32.2 ps, +9.2 ps; shift +381.9 ps; every mode and corner met (slack 63 of 63) | yes |
-| ID reads 0x4F575202 and IDCODE 0x20A7E001 on the routed netlist | 0x4F575201, 0x10A7E001 | read by `+test=apb` and `+test=tap` in the sign-off gate simulation of the routed netlist (24 of 24 runs), and by `make bist-tap` | yes |
-| static IR, idle, partial and full-load power within 2% of 1.2's | VDD 1.47%, VSS 1.54%; full 87.517 mW, idle 0.622 mW, partial 6.272 mW | VDD 1.47%, VSS 1.54%; full 87.518 mW (+0.0003%), idle 0.622 mW, partial 6.272 mW | yes |
+| a superblock abandoned part-way (missing or second `lf_first`, either slot, before or after START) is discarded, and the frame runs in full with `STREAM_LOST` and `DONE` | the frame hangs; three superblocks wide, the offset queue overflows | the stream cases of `+test=frames` pass on the RTL and in the gate simulation of the routed netlist (24 of 24 runs) | yes |
+| a frame whose stream is lost ends once the superblocks it took are written, with `DONE` and `STREAM_LOST` | BUSY stays high until `rst_n` | the broken 192x128 and 128x64 frames end with the lost superblock unwritten, and the next frame runs in full | yes |
+| `tap_tdo_en` low after `rst_n` with TCK stopped | keeps its power-up value | 0 in every sample of the four-state reset bench with `+tck_stopped`, on the RTL and on the routed netlist, and at every clk edge of `+test=frames` | yes |
+| the port budget of `scan_en` and `scan_mode` timed, or listed as not timed | claimed in every mode, timed in none | listed as not timed in the integration notes and above; the flow's exception gives the same reason | listed, not timed |
+| SIGNOFF PASS with every own check passing | SIGNOFF PASS (signoff-9) | SIGNOFF PASS, 29 checks; own checks none failed | yes |
 
-Release 1.2's targets are met again:
+Release 1.2's targets against release 1.1 were checked again on the new base
+layers:
 
-| Target of release 1.2 | 1.1 (signoff-5) | 1.2 (signoff-6) | 1.3 (signoff-9) | Met |
+| Target of release 1.2 | 1.1 (signoff-5) | 1.2 (signoff-6) | 1.4 (signoff-14) | Met in 1.4 |
 |---|---|---|---|---|
-| spare gates and flops at least 1% of the functional standard cells | none | 984 of 74,128, 1.33% (82 clusters) | 980 free of 74,132, 1.32% (4 used) | yes |
-| every functional cell within 30 um of a complete spare cluster | none | 18.9 um at worst | 25.1 um at worst, to the 79 clusters that are complete and unused; AO22 23.6 um, other kinds 17.2 to 18.6 um, to any free spare of the kind | yes |
-| decap over at least half of the logic band's free row area | 0% | 96.0% (11,888 of 12,381 um2); channels 96.0% | 96.0%; channels 96.0% | yes |
-| hold margin of 1.1 kept (+4.9 ps at FF, `lf_valid` into `u_clkrst`) | +4.9 ps | +9.2 ps at FF (an SRAM address pin); `lf_valid` into `u_clkrst.lf_seen` +11.4 ps (bist FF) | +9.2 ps at FF, the same pin | yes |
+| spare gates and flops at least 1% of the functional standard cells | none | 984 of 74,128, 1.33% (82 clusters) | 984 of 73,895, 1.33% (82 clusters, none used) | yes |
+| every functional cell within 30 um of a complete spare cluster | none | 18.9 um at worst | 19.0 um at worst; 17.2 to 18.7 um to a spare of each kind | yes |
+| decap over at least half of the logic band's free row area | 0% | 96.0% (11,888 of 12,381 um2); channels 96.0% | 95.8% (11,877 of 12,393 um2); channels 95.9% | yes |
+| hold margin of 1.1 kept (+4.9 ps at FF, `lf_valid` into `u_clkrst`) | +4.9 ps | +9.2 ps at FF (an SRAM address pin) | +9.9 ps at FF (a scan hop); no port hold path under 10 ps at FF, so no cell was swapped | yes |
 | outline 315.36 x 157.68 um at 54%, 56% after routing | 55.4% | 55.8% after routing | 55.8% | yes |
-| setup and hold slack of clk each at most 10 ps below 1.1's, neither below zero | +37.1 ps, +4.9 ps | +32.2 ps (4.9 ps below), +9.2 ps | +32.2 ps, +9.2 ps | yes |
-| idle standard-cell power below 0.735 mW, leakage of spares and decap counted | 0.630 mW | 0.623 mW (0.622 mW from the idle power run, spares in it, and 1.1 uW decap leakage at SS from `make decap-capacitance`) | 0.623 mW with the decap leakage | yes |
-| static IR drop at full load at most 0.1 points above 1.1's on either rail | VDD 1.48%, VSS 1.54% | VDD 1.47%, VSS 1.54% | VDD 1.47%, VSS 1.54% | yes |
+| setup and hold slack of clk each at most 10 ps below 1.1's, neither below zero | +37.1 ps, +4.9 ps | +32.2 ps (4.9 ps below), +9.2 ps | +25.7 ps (11.4 ps below), +9.9 ps | setup no, by 1.4 ps; hold yes |
+| idle standard-cell power below 0.735 mW, leakage of spares and decap counted | 0.630 mW | 0.623 mW | 0.611 mW (0.610 mW from the idle power run, spares in it, and 1.1 uW decap leakage) | yes |
+| static IR drop at full load at most 0.1 points above 1.1's on either rail | VDD 1.48%, VSS 1.54% | VDD 1.47%, VSS 1.54% | VDD 1.48%, VSS 1.56% | yes |
 | no router violation, no DRC marker of a judged rule in the windows drawn | none; none in 103 of 512 windows | none; none in 103 of 512 windows | none; none in 103 of 512 windows | yes |
 
-The decap cells hold an estimated 252.6 pF at SS (291.0 pF at TT), from
-circuit simulation of the kit's decap netlists, against 220.5 pF that full
+The setup slack of route7 sits 6.5 ps below route6's. Its worst paths run
+from the template unit into lane 0 (`u_tmpl.o_luma_avg[8]` into
+`g_lane[0].u_lane.s1_avg_high[12]`, 20 cells over 35 um) and through the
+lanes' adders, on a placement that the new RTL changed. It stays above zero
+with the full 30 ps of uncertainty, so the requirements' target is met, but
+release 1.2's bar against 1.1 is missed by 1.4 ps. No timing repair beyond
+the flow's own was tried.
+
+The decap cells hold an estimated 252.1 pF at SS (290.5 pF at TT), from
+circuit simulation of the kit's decap netlists, against 219.8 pF that full
 load switches per cycle (P / (V<sup>2</sup> f) at SS, SRAM estimate included)
-and 49.7 pF for the standard cells alone (`doc/spares.rst`).
+and 49.3 pF for the standard cells alone (`doc/spares.rst`).
 
 Release 1.1's targets against release 1.0 are met again:
 
-| Target of release 1.1 | 1.0 (signoff-4) | 1.1 (signoff-5) | 1.2 (signoff-6) | 1.3 (signoff-9) | Met |
+| Target of release 1.1 | 1.0 (signoff-4) | 1.1 (signoff-5) | 1.2 (signoff-6) | 1.4 (signoff-14) | Met |
 |---|---|---|---|---|---|
 | at least 98% of flops behind a clock gate | 92.7% | 99.1% | 99.1% | 99.1% | yes |
-| partial-load standard-cell power at most 34% of full load | 36.4% | 32.1% | 31.8% | 31.8% | yes |
-| idle standard-cell power below 0.735 mW | 0.735 mW | 0.630 mW | 0.622 mW | 0.622 mW | yes |
-| setup and hold slack of clk at most 20 ps below 1.0's | +34.7 ps, +6.0 ps | +37.1 ps, +4.9 ps | +32.2 ps, +9.2 ps | +32.2 ps, +9.2 ps | yes |
+| partial-load standard-cell power at most 34% of full load | 36.4% | 32.1% | 31.8% | 31.7% | yes |
+| idle standard-cell power below 0.735 mW | 0.735 mW | 0.630 mW | 0.622 mW | 0.610 mW | yes |
+| setup and hold slack of clk at most 20 ps below 1.0's | +34.7 ps, +6.0 ps | +37.1 ps, +4.9 ps | +32.2 ps, +9.2 ps | +25.7 ps, +9.9 ps | yes |
 
 ## Releases
 
 Each release builds from its own commit: check it out, link `build/` to an
-empty folder and run `make signoff`. A metal revision also builds its base
-release's routed layout from that release's commit (`make base`), so its
-clone needs the base commit in its history.
+empty folder and run `make signoff`. Release 1.3, a metal revision, also
+builds the routed layout of 1.2 from commit 4956fad (`make base`), so its
+clone needs that commit in its history.
 
 | Release | Commit | Signed off by | What changed |
 |---|---|---|---|
 | 1.0 | 5ee0b53 (layout from the RTL of 95584a9) | run signoff-4, `make signoff` at eff4b04; release run `make release` at 5ee0b53, SIGNOFF PASS (run record 008) | first signed-off design |
 | 1.1 | 72d26fa (layout route5 from the RTL of 8de50e8) | run signoff-5, `make signoff` at 8f8e786; release run `make release` at 72d26fa, SIGNOFF PASS (run record 009) | clock gates on the frame copy, on the SRAM wrappers' write data and on four pclk register groups; gate counters extended to them; no port behaves differently |
 | 1.2 | 4956fad (layout route6 from the RTL of 8de50e8) | run signoff-6, `make signoff` at 5b70768; release runs `make release` at 051d670 and at 4956fad, SIGNOFF PASS (run record 010) | 82 spare cell clusters and decap in the free row space; hold of the port paths under 10 ps at FF raised by threshold-voltage swaps; no RTL change |
-| 1.3 | c7a6b4b (layout route6p: route6 of 4956fad with the metal patch `flow/patch_1_3.tcl`) | run signoff-9, `make signoff` at 87a9fde; release run `make release` at c7a6b4b, SIGNOFF PASS (run record 011) | a metal revision on the base layers of 1.2: ID 0x4F575202 and IDCODE 0x20A7E001 through four spare cells, 15 nets rerouted on M1 to M4, no cell added, removed, moved or resized |
+| 1.3 | c7a6b4b, with its last documents at f0868e0 (layout route6p: route6 of 4956fad with the metal patch `flow/patch_1_3.tcl`) | run signoff-9, `make signoff` at 87a9fde; release run `make release` at c7a6b4b, SIGNOFF PASS (run record 011) | a metal revision on the base layers of 1.2: ID 0x4F575202 and IDCODE 0x20A7E001 through four spare cells, 15 nets rerouted on M1 to M4, no cell added, removed, moved or resized |
+| 1.4 | the commit that records run signoff-14 (layout route7 from the RTL of a1e9791) | run signoff-14, `make signoff` at 446074f; no release run yet (run record 012) | new base layers: a superblock is announced to the offset unit once stored, a frame whose stream breaks ends once its superblocks are written, TDO and its enable are held low while the TAP's reset is asserted; the scan controls' budget is listed as not timed; ID and IDCODE as in 1.3 |
+
+The metal patch of release 1.3 and its tools (`flow/metal_patch.tcl`,
+`flow/eco_edits.tcl`, `flow/patch_1_3.tcl`, `scripts/def_diff.py`,
+`scripts/cone_diff.py`, `scripts/patch_picture.py` and their cases in
+`tests/cases`) stay in the tree but are outside the build and CI of 1.4.
+They run at commit f0868e0, where `make final`, `make base`, `make
+cone-diff`, `make patch-cases` and `make patch-picture` call them.
 
 ## Status
 
-Closed: the whole sign-off run and every own check pass at commit 87a9fde
-(signoff-9), and the release run passes at commit c7a6b4b. The pending list is
-empty. Two earlier runs on the same layout passed the whole sign-off run with
-the same figures but failed an own check each: in signoff-7 (commit 76bafbd)
-the idle and partial power runs stopped on a race of two makes over the base
-stamp, fixed in d1f5e0e, and in signoff-8 (commit d1f5e0e) the power ratio
-script stopped on the frozen start's DEF among the report's inputs, fixed in
-85aa68b. `make final` on a clean
-checkout of 4956fad rebuilds route6 of release 1.2 (its DEF equal byte for
-byte to the recorded one, 696a67c652af69e8...), as `make base` does inside
-every build of release 1.3. Releases 1.0 and 1.1 were not rebuilt in release
-1.3's runs.
+Closed: the whole sign-off run and every own check pass at commit 446074f
+(signoff-14). The pending list is empty. Four earlier runs
+of release 1.4 built the same layout: signoff-10 (commit cc89d70) was stopped
+after its lvs check, with every check up to it passing, because the bench did
+not yet hold the broken-stream cases; signoff-11 (a110065) failed the design
+check, because the stream cases were a thirteenth bench run where the command
+takes twelve at most, so they moved into the frames run; signoff-12 (53a438f)
+and signoff-13 (42d7f7e) passed the whole run and every own check, but their
+mutant checks left alive a stager that queues a break marker after every gap
+in the discarded beats, which the paced cases of 446074f catch. Releases 1.0
+to 1.3 were not rebuilt in release 1.4's runs.
 
 Open, or checked only in part:
 
+* `scan_en` and `scan_mode` are not timed in any mode (design review DR25).
+  Every mode holds them by case analysis, so the integration notes require
+  that they switch only while clk and pclk are stopped. Timing `scan_en` in
+  shift mode needs an input budget against each chain's clock, because with
+  one against clk its paths into the pclk chains fall under the 1 ns bound of
+  the clk-to-pclk crossings. That was reasoned from the constraints and not
+  run.
+* Release 1.4 reads the same ID (0x4F575202) and IDCODE (0x20A7E001) as 1.3,
+  so software and the test floor cannot tell the two apart.
+* Setup at func SS is +25.7 ps, 6.5 ps below release 1.2's, so release 1.2's
+  bar of 10 ps below 1.1's is missed by 1.4 ps. The requirements' target is
+  met.
 * DRC ran on the 103 of 512 windows that the sign-off command draws, not on
-  the whole die, and 78,783 markers in 16 rules that stock blocks break too
+  the whole die, and 78,132 markers in 16 rules that stock blocks break too
   were not judged. The SRAMs are black boxes, since the kit draws no macro
   layout. Their timing views are typical only, so SRAM paths at SS and FF and
-  every SRAM power figure are estimates. The worst hold path of release 1.2
-  ends at an SRAM address pin (+9.2 ps at FF), so it is an estimate too.
+  every SRAM power figure are estimates.
 * The rtl check's equivalence of the routed netlist with the RTL is not a
-  full proof: 106 of 48,520 compare points rest on 20,000 random cycles in
-  signoff-9 (106 in signoff-7, 106 in signoff-8, 564 in signoff-6), so the number proved varies
-  from run to run. The equiv check proves route6p's netlist equal to the
-  synthesized netlist of the new RTL in every run. `make equivalence`
-  (placed netlist of this commit's own flow against the RTL) was not run on
-  the patch, since the patch is not placed by that flow.
-* Mutants: the sign-off mutant check catches 28 of 30 in its main draw
-  (93.3%) and 19 of 20 in its control draw (95%), with the survivors of
-  releases 1.0 and 1.1. The main draw's survivors are the back-end gate's
-  `bist_active` term, which no port shows and which the monitor
-  `make bist-gate` catches, and `u_scale_prep.present` stuck at 1, which
-  changes no output because a lane reads a segment's slope only below the
-  last scaling point. The control draw's survivor is the case match of plane
-  2 in `u_scale_prep` stuck at 1. It also writes the luma and Cb slopes into
-  the Cr table, but plane 2 comes last and rewrites all nine of its segments,
-  and no superblock is taken until the slopes are done, so no output changes
-  either.
+  full proof: 106 of 48,667 compare points rest on 20,000 random cycles in
+  signoff-14 (106 in signoff-12 and signoff-13). The equiv check proves the routed netlist
+  equal to the synthesized netlist in every run, and `make equivalence`
+  (placed netlist against the RTL, in CI) ends with EQUIVALENT.
+* Mutants: the sign-off mutant check catches 29 of 30 in its main draw
+  (96.7%) and 18 of 20 in its control draw (90%). The main draw's survivor is
+  the back-end gate's `bist_active` term, which no port shows and which the
+  monitor `make bist-gate` catches. The control draw's survivors are the case
+  match of plane 2 in `u_scale_prep` stuck at 1, which also writes the luma
+  and Cb slopes into the Cr table, but plane 2 comes last and rewrites all
+  nine of its segments, and no superblock is taken until the slopes are
+  done, so no output changes; and the stager's capture of a superblock's
+  position and slot on every edge instead of on its last beat
+  (`u_stager.sb_start_x`), which is equivalent by reasoning: the offset queue
+  takes the captured values on the edge after the last beat, before a later
+  capture can reach them. A stager mutant that queued a break marker after
+  every gap in the discarded beats survived signoff-12 and signoff-13, and the
+  paced cases of commit 446074f catch it.
+* The bench's verdict line does not count a failed assertion inside the RTL.
+  On the stager mutant above, the offset queue's assertion fired and the
+  simulator exited 1, but the unchanged bench printed BENCH PASS. The
+  project's own make targets also require exit 0, but the cases of the stream
+  run that fail on 1.3 only through that assertion (three superblocks wide)
+  pass the bench's own checks.
 * Two more mutants would survive by reasoning, though the sign-off draw does
   not hold them and they were not run: the pclk reset synchronizer's first
   stage without its reset, which releases the pclk reset one edge early, and a first-stage reset value of 1 in a clk-side
@@ -176,10 +202,11 @@ Open, or checked only in part:
   BIST holds the root gate open are own monitors on the RTL
   (`make gate-counters`, `make bist-gate`), outside the locked bench, which
   has no assertion of either.
-* Partial load keeps 2.2 points below release 1.1's target of 34% (31.8%).
+* Partial load keeps 2.3 points below release 1.1's target of 34% (31.7%).
 * Shift power and the shift IR drop come from own runs, because the sign-off
   command takes activity only from a bench run, and the BIST power run uses
-  a copy of the configuration with a fixed window (`doc/power.rst`).
+  a copy of the configuration with a fixed window (`doc/power.rst`). Both
+  ran on a working-tree build of route7, not inside a sign-off run.
 * The full-load window is the paced 3840 x 64 frame (125 us). Its fill and
   drain are a larger share than in the 248 us window of route3.
 * Still without a gate of their own: 26 flops on clk (the ungated wake group
@@ -187,33 +214,20 @@ Open, or checked only in part:
   inputs, response, interrupt, command state, clear mask, interrupt enables
   and template address; 26 of the crossings' handshake and synchronizers; the
   reset synchronizer's 2) and 43 on tck. The shift-mode crossing from the
-  command register into the frame copy keeps +381.9 ps (0.38 ns of its 1 ns
-  bound), 28 ps less than on route5.
+  command register into the frame copy keeps +379.9 ps (0.38 ns of its 1 ns
+  bound).
 * Spare cells and decap: no dynamic drop analysis was run, so the decap
   figures give stored charge, not the droop that it holds. The decap
-  capacitance (252.6 pF at SS) and leakage (about 1.1 uW) come from circuit
+  capacitance (252.1 pF at SS) and leakage (about 1.1 uW) come from circuit
   simulation of the kit's netlists, since the Liberty has no decap view, and
   the leakage is not in the sign-off power figures. The spare flops have no
-  scan input and join no chain. The spare map must be written again
-  (`make spare-map`) whenever the layout is rebuilt.
-* Clock skew within clk is 52.6 ps (sign-off clocks), as on route6. The rise
-  from 39.1 ps on route5 is traced in run record 011 to the SRAM tap step,
-  which hung the clock buffers of stripe banks 0 and 1 on a BUFx4 sized for
-  one load. Its fix needs a larger buffer, so it waits for a base-layer
-  release, and it was not tried on a built layout.
-* The metal patch: the stage keeps every other net's wires by marking them
-  `dont_touch` during the route, which the router respected here; the
-  sign-off frozen check and `scripts/def_diff.py` confirm it after each run,
-  and the stage fails if a wire or via from V4 up changed. The DRC windows
-  that the sign-off command draws were not chosen to cover the 15 rerouted
-  nets, which the router finished with no violation. The BIST and shift power
-  runs and the shift IR of `doc/power.rst` were not repeated on route6p,
-  whose clk logic and wires equal route6's. `make base` and `make cone-diff`
-  need commit 4956fad in the clone's history, so a shallow clone fails them.
-* The patch's four compare points were found by `make cone-diff`, whose
-  other 39,255 points are equal in structure or proved equal by z3. The
-  random vectors of that script alone did not find the ID read path, because
-  it needs word address 0; z3 did.
+  scan input and join no chain. The spare map is written again for route7
+  (`make spare-map`).
+* Clock skew: the sign-off clocks check reads 38.5 ps and the skew script
+  56.2 ps at SS, which counts the SRAM clock pins that lead their registers by
+  design. The SRAM tap step's fix that run record 011 proposes (design review
+  DR20) was not built, since release 1.4 takes the four mends alone, and it
+  was not checked whether route7's tree has the loaded BUFx4 of route6.
 
 ## Using the repository
 
@@ -233,9 +247,7 @@ what it needs.
 | `make power-bist power-shift power-report ir-report power-doc` | power and IR drop by mode, class and unit for `doc/power.rst` |
 | `make spare-map`, `make decap-capacitance`, `make cell-kinds` | the spare map and its picture from the routed DEF, the decap cells' capacitance and leakage by circuit simulation, for `doc/spares.rst`, and the routed DEF's cells by kind with utilization with and without spares and decap |
 | `make bist-tap`, `make power`, `make sram-idle`, `make skew`, `make scan-shift`, `make gate-counters`, `make bist-gate` | one of the own checks (see `tests/README.rst`) |
-| `make synth`, `make place`, `make cts`, `make route`, `make final`, `make gds` | one stage and those before it; a stage is redone only when the content of its inputs changes. In release 1.3, `make final` is the metal patch of release 1.2's routed layout, and `make final BASE_COMMIT=` finishes the layout from this commit's own routing instead |
-| `make base` | release 1.2's routed layout (route6), rebuilt by `make final` in an export of commit 4956fad under `build/base/src` and held to its recorded DEF SHA-256; the clone needs that commit in its history |
-| `make cone-diff`, `make patch-cases`, `make patch-picture` | the compare points whose cones differ between 1.2's netlist and this one, the patch stage stopping on three bad edits, and the pictures of the patch in `doc/patch_1_3*.png` |
+| `make synth`, `make place`, `make cts`, `make route`, `make final`, `make gds` | one stage and those before it; a stage is redone only when the content of its inputs changes |
 
 Build outputs go to `build/`, which you may link to a folder elsewhere. The
 documents are in `doc/`: the specification, the interface (ports, registers
