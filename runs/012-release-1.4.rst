@@ -179,7 +179,14 @@ of 9 steps passed)::
   N/A   record       16 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS owr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-Lines of the own checks beside it (logs in ``build/own``)::
+The release run, ``make release`` on a clean checkout of commit dfe4847, which
+holds signoff-14's record and this run record, ended in 42 minutes, beside a
+CI run of the same commit (9 of 9 steps passed)::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS owr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Lines of the own checks of signoff-14 (logs in ``build/own``)::
 
   skew: clock_skew: PASS at FF
   scan: scan_chains: PASS 16 chains, 0 faults
@@ -262,8 +269,8 @@ runs beside each, full load from the run itself.
 
 The setup loss comes from the new placement. The worst path now runs from the
 template unit into lane 0 (``u_tmpl.o_luma_avg[8]`` into
-``g_lane[0].u_lane.s1_avg_high[12]``, 20 cells over 35 um), where route6p's
-ran through lane 3's vertical sum. It is above zero with the full 30 ps of
+``g_lane[0].u_lane.s1_avg_high[12]``, 20 cells over 35 um), where the worst
+path of route6p in ``make reports`` ran through lane 3's vertical sum. It is above zero with the full 30 ps of
 uncertainty, but 1.4 ps short of release 1.2's bar of 10 ps below 1.1's
 (+37.1 ps). No repair beyond the flow's own was tried. The skew script reads
 56.2 ps at SS on route7 against 54.7 ps on route6p, because it counts the

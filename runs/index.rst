@@ -204,7 +204,7 @@ decided something are linked in the last column.
      - 012 Release 1.4: broken streams, TDO with TCK stopped, scan budget
    * - signoff-14
      - a1e9791 (route7)
-     - route7 built from a clean checkout of 446074f, whole run SIGNOFF PASS with every own check; the stager mutant caught
+     - route7 built from a clean checkout of 446074f, whole run SIGNOFF PASS with every own check; the stager mutant caught; release run at dfe4847 (1.4) SIGNOFF PASS
      - +25.7 (sign-off)
      - 0
      - +9.9 (sign-off)

@@ -26,8 +26,10 @@ checkout of commit 446074f with `build/` linked to an empty folder, built
 route7 from synthesis to GDS and the views and ended with SIGNOFF PASS (29
 checks passed; frozen, antenna, rebuilt, levels and record had nothing to
 judge) and every own check passing, in 45 minutes. Its record is
-committed in `runs/signoff.csv`. No release run (`make release`) had been
-made when this table was written. The table gives the figures of signoff-14 and of
+committed in `runs/signoff.csv`. The release run of 1.4, `make release` on a
+clean checkout of commit dfe4847, which holds that record and run record 012,
+ended with SIGNOFF PASS under the release bars (30 checks passed, the record
+check's 18 among them) in 42 minutes. The table gives the figures of signoff-14 and of
 the own checks beside it (run record "012 Release 1.4: broken streams, TDO
 with TCK stopped, scan budget"). The timing tables of the hand-off come from
 `make reports` on a working-tree build whose DEF, netlist and SPEF are equal
@@ -58,7 +60,7 @@ because the kit's macros have a typical view only.
 | no SRAM enable toggles while idle | no enable or clock of the 11 macros moves in 10,000 idle cycles | idle run on the routed netlist | yes |
 | SLVT at most 32% of cells | 0% of the 73,895 functional cells, and of the 1,148 spare and tie cells | own check on the routed DEF | yes |
 | scan: 16 chains within one domain, longest at most 10% above the mean | 14 clk chains of 1,033 to 1,034 and 2 pclk chains of 552 flops, mean 973.7; 128 bits shift through each | scan chain check and shift bench | yes |
-| BIST on all 11 macros through the test port | March C- passes on the final netlist; a stuck bit in template bank 3 reads as fail bit 13 alone | `make bist-tap`, sign-off gate simulation | yes |
+| BIST on all 11 macros through the test port | March C- passes on the final netlist; a stuck bit in the offset store reads as fail bit 13 alone | `make bist-tap`, sign-off gate simulation | yes |
 | DRC and LVS | LVS passed; DRC passed on the 103 of 512 windows that the command draws | sign-off drc and lvs | yes, DRC sampled |
 
 Full-load power is 87.25 mW at SS, of which 67.68 mW is the SRAM estimate.
@@ -69,7 +71,7 @@ interface specification's rules that 1.3 broke:
 
 | Target of release 1.4 | 1.3 | 1.4 (signoff-14) | Met |
 |---|---|---|---|
-| a superblock abandoned part-way (missing or second `lf_first`, either slot, before or after START) is discarded, and the frame runs in full with `STREAM_LOST` and `DONE` | the frame hangs; three superblocks wide, the offset queue overflows | the stream cases of `+test=frames` pass on the RTL and in the gate simulation of the routed netlist (24 of 24 runs) | yes |
+| a superblock abandoned part-way (missing or second `lf_first`, either slot, before or after START) is discarded, and the frame runs in full with `STREAM_LOST` and `DONE` | the frame hangs; three superblocks wide, the offset queue overflows | the stream cases of `+test=frames` pass on the RTL and in the gate simulation of the synthesized and routed netlists (24 of 24 runs) | yes |
 | a frame whose stream is lost ends once the superblocks it took are written, with `DONE` and `STREAM_LOST` | BUSY stays high until `rst_n` | the broken 192x128 and 128x64 frames end with the lost superblock unwritten, and the next frame runs in full | yes |
 | `tap_tdo_en` low after `rst_n` with TCK stopped | keeps its power-up value | 0 in every sample of the four-state reset bench with `+tck_stopped`, on the RTL and on the routed netlist, and at every clk edge of `+test=frames` | yes |
 | the port budget of `scan_en` and `scan_mode` timed, or listed as not timed | claimed in every mode, timed in none | listed as not timed in the integration notes and above; the flow's exception gives the same reason | listed, not timed |
@@ -125,7 +127,7 @@ clone needs that commit in its history.
 | 1.1 | 72d26fa (layout route5 from the RTL of 8de50e8) | run signoff-5, `make signoff` at 8f8e786; release run `make release` at 72d26fa, SIGNOFF PASS (run record 009) | clock gates on the frame copy, on the SRAM wrappers' write data and on four pclk register groups; gate counters extended to them; no port behaves differently |
 | 1.2 | 4956fad (layout route6 from the RTL of 8de50e8) | run signoff-6, `make signoff` at 5b70768; release runs `make release` at 051d670 and at 4956fad, SIGNOFF PASS (run record 010) | 82 spare cell clusters and decap in the free row space; hold of the port paths under 10 ps at FF raised by threshold-voltage swaps; no RTL change |
 | 1.3 | c7a6b4b, with its last documents at f0868e0 (layout route6p: route6 of 4956fad with the metal patch `flow/patch_1_3.tcl`) | run signoff-9, `make signoff` at 87a9fde; release run `make release` at c7a6b4b, SIGNOFF PASS (run record 011) | a metal revision on the base layers of 1.2: ID 0x4F575202 and IDCODE 0x20A7E001 through four spare cells, 15 nets rerouted on M1 to M4, no cell added, removed, moved or resized |
-| 1.4 | the commit that records run signoff-14 (layout route7 from the RTL of a1e9791) | run signoff-14, `make signoff` at 446074f; no release run yet (run record 012) | new base layers: a superblock is announced to the offset unit once stored, a frame whose stream breaks ends once its superblocks are written, TDO and its enable are held low while the TAP's reset is asserted; the scan controls' budget is listed as not timed; ID and IDCODE as in 1.3 |
+| 1.4 | dfe4847 (layout route7 from the RTL of a1e9791) | run signoff-14, `make signoff` at 446074f; release run `make release` at dfe4847, SIGNOFF PASS (run record 012) | new base layers: a superblock is announced to the offset unit once stored, a frame whose stream breaks ends once its superblocks are written, TDO and its enable are held low while the TAP's reset is asserted; the scan controls' budget is listed as not timed; ID and IDCODE as in 1.3 |
 
 The metal patch of release 1.3 and its tools (`flow/metal_patch.tcl`,
 `flow/eco_edits.tcl`, `flow/patch_1_3.tcl`, `scripts/def_diff.py`,
@@ -137,7 +139,10 @@ cone-diff`, `make patch-cases` and `make patch-picture` call them.
 ## Status
 
 Closed: the whole sign-off run and every own check pass at commit 446074f
-(signoff-14). The pending list is empty. Four earlier runs
+(signoff-14), and the release run passes at commit dfe4847. CI (`.ci/run`
+with an empty HOME) passed 9 of 9 steps on clean clones of 446074f and
+dfe4847, in 39 and 23 minutes beside the sign-off runs. The pending list is
+empty. Four earlier runs
 of release 1.4 built the same layout: signoff-10 (commit cc89d70) was stopped
 after its lvs check, with every check up to it passing, because the bench did
 not yet hold the broken-stream cases; signoff-11 (a110065) failed the design
