@@ -132,6 +132,7 @@ module owr
   logic            frame_broken;
   logic            stream_lost;
   logic            stager_idle;
+  logic            stager_pipe_idle;
   logic            slot_release;
   logic            slot_release_slot;
 
@@ -247,28 +248,29 @@ module owr
   assign bist_clear = !frame_busy && !request && !lf_ready && stager_idle && offset_idle && back_end_idle;
 
   owr_clkrst u_clkrst (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .scan_mode       (scan_mode),
-    .lf_valid        (lf_valid),
-    .st_ready_next   (st_ready_next),
-    .request         (request),
-    .bist_request    (bist_request),
-    .axi_outstanding (!axi_idle),
-    .stager_idle     (stager_idle),
-    .back_end_idle   (back_end_idle),
-    .back_end_work   (back_end_work),
-    .core_idle       (core_idle),
-    .tmpl_write      (tl_valid),
-    .bist_active     (bist_active),
-    .bist_hold       (bist_hold),
-    .rst_int_n       (rst_int_n),
-    .port_rst_n      (port_rst_n),
-    .clk_g           (clk_g),
-    .clk_st          (clk_st),
-    .clk_be          (clk_be),
-    .lf_ready        (lf_ready)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .lf_valid         (lf_valid),
+    .st_ready_next    (st_ready_next),
+    .request          (request),
+    .bist_request     (bist_request),
+    .axi_outstanding  (!axi_idle),
+    .stager_idle      (stager_idle),
+    .stager_pipe_idle (stager_pipe_idle),
+    .back_end_idle    (back_end_idle),
+    .back_end_work    (back_end_work),
+    .core_idle        (core_idle),
+    .tmpl_write       (tl_valid),
+    .bist_active      (bist_active),
+    .bist_hold        (bist_hold),
+    .rst_int_n        (rst_int_n),
+    .port_rst_n       (port_rst_n),
+    .clk_g            (clk_g),
+    .clk_st           (clk_st),
+    .clk_be           (clk_be),
+    .lf_ready         (lf_ready)
   );
 
   owr_rst_sync u_pclk_rst_sync (
@@ -418,6 +420,7 @@ module owr
     .sb_start_first    (sb_start_first),
     .stream_break      (stream_break),
     .lost              (stream_lost),
+    .pipe_idle         (stager_pipe_idle),
     .idle              (stager_idle)
   );
 

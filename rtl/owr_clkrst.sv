@@ -13,6 +13,7 @@ module owr_clkrst (
   input  logic axi_outstanding,
 
   input  logic stager_idle,
+  input  logic stager_pipe_idle,
   input  logic back_end_idle,
   input  logic back_end_work,
   input  logic core_idle,
@@ -122,7 +123,7 @@ module owr_clkrst (
   logic back_end_enable;
   logic back_end_enable_next;
 
-  assign stager_enable_next = root_enable_next && (lf_valid || !stager_idle);
+  assign stager_enable_next = root_enable_next && (lf_valid || !stager_pipe_idle);
   assign back_end_enable_next = root_enable_next && (!back_end_idle || back_end_work || tmpl_write || bist_active || axi_pending);
 
   always_ff @(posedge clk) begin

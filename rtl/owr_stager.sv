@@ -34,6 +34,7 @@ module owr_stager (
   output logic             stream_break,
 
   output logic             lost,
+  output logic             pipe_idle,
   output logic             idle
 );
 
@@ -231,7 +232,14 @@ module owr_stager (
   assign next_slot_needed = !discarding && (beats_ahead >= 12'(BEATS));
   assign st_ready_next = rst_n && !slot_full[wr_slot] && !(next_slot_needed && slot_full[!wr_slot]);
 
-  assign idle = !beat && !wr_en && !sb_start && !stream_break && !lost && (slot_full == 2'b00);
+  // The stager's own clock may stop with no beat in its pipeline and no slot full. It holds streamed data, though,
+  // until the last beat of a superblock whose first beats it stored, so it is idle only between superblocks or
+  // while it discards.
+  logic partial;
+
+  assign pipe_idle = !beat && !wr_en && !sb_start && !stream_break && !lost && (slot_full == 2'b00);
+  assign partial = !discarding && (beat_count != 11'd0);
+  assign idle = pipe_idle && !partial;
 
   // drop sample bits above the 10-bit value
   logic unused_sample_bits;
