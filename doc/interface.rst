@@ -785,9 +785,9 @@ Where requests meet
    * - Parameter write while BUSY
      - PSLVERR, no effect. Reads are served.
    * - BIST request while BUSY
-     - The run waits until the frame has ended and no superblock waits in
-       the stripe buffer, then starts. While it waits outside a frame,
-       ``lf_ready`` is low.
+     - The run waits until the frame has ended and the stripe buffer holds
+       no superblock, whole or in part, then starts. While it waits outside
+       a frame, ``lf_ready`` is low.
    * - START while BIST runs
      - PSLVERR, and the frame does not start.
    * - START with apply_grain set and ``TMPL_VALID`` clear
@@ -800,7 +800,8 @@ Where requests meet
      - Taken into a free slot and held. No unit reads it until START has
        captured the new parameters. With both slots full ``lf_ready`` stays
        low.
-   * - BIST while superblocks of the next frame wait in the slots
+   * - BIST while superblocks of the next frame, or the first beats of one,
+       wait in the slots
      - The run waits, and no data is lost. START is still taken, that frame
        runs, and BIST starts once it has ended and the stripe buffer is
        empty. ``lf_ready`` is low while the request waits outside a frame.

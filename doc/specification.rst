@@ -399,11 +399,11 @@ abandoned waits for the next one. The queue holds four entries, because a
 marker can wait between a first superblock held for its START and the next
 superblock.
 
-A BIST request waits until no frame is busy and no superblock waits in the
-stripe buffer, so no streamed data is lost. While it waits outside a frame,
-and while BIST runs, ``lf_ready`` is low. A START is still taken while the
-request waits, which lets superblocks that wait for their START go through
-first. BIST overwrites the template banks, so it clears ``TMPL_VALID``.
+A BIST request waits until no frame is busy and the stripe buffer holds no
+superblock, whole or in part, so no streamed data is lost. While it waits
+outside a frame, and while BIST runs, ``lf_ready`` is low. A START is still
+taken while the request waits, which lets superblocks that wait for their
+START go through first. BIST overwrites the template banks, so it clears ``TMPL_VALID``.
 
 
 Clocking
@@ -462,7 +462,7 @@ Inside the root gate, two branch gates follow the data flow.
      - never
    * - clk_g
      - offset unit, frame control, clk side of the crossings, BIST, all 11 macros
-     - datapath, AXI manager and BIST idle, no crossing request pending, ``lf_ready`` already low
+     - no superblock or part of one in the stripe buffer, datapath, AXI manager and BIST idle, no crossing request pending, ``lf_ready`` already low
    * - clk_st
      - stager
      - no beat in its pipeline and no write pending
