@@ -326,17 +326,25 @@ package owr_bench_pkg;
       return 1'b1;
     endfunction
 
-    // Compare one expected plane with memory and consume its written marks
+    // Compare one expected plane with memory and consume its written marks.
+    // Only the first wrong bytes are listed, and a summary gives the rest.
     function void check_plane(owr_frame frame, bit chroma);
+      localparam int LISTED = 8;
       longint offset;
       longint plane_base;
       int stride;
       int plane_size;
       int row;
       int column;
+      int wrong;
+      int first_row;
+      int last_row;
       string plane;
       byte unsigned expected;
       byte unsigned care;
+      wrong = 0;
+      first_row = 0;
+      last_row = 0;
       plane = chroma ? "CbCr" : "Y";
       plane_base = chroma ? longint'(frame.geom.base_c) : longint'(frame.geom.base_y);
       stride = chroma ? int'(frame.geom.stride_c) : int'(frame.geom.stride_y);
@@ -352,14 +360,23 @@ package owr_bench_pkg;
         end
         row = k / stride;
         column = k % stride;
-        if (care != 0 && !written[offset]) begin
-          owr_log::fail($sformatf("%s plane row %0d byte %0d (0x%0h) never written", plane, row, column, plane_base + k));
-        end else if (((data[offset] ^ expected) & care) != 0) begin
-          owr_log::fail($sformatf("%s plane row %0d byte %0d (0x%0h): got 0x%02h, expected 0x%02h (mask 0x%02h)",
-                                  plane, row, column, plane_base + k, data[offset], expected, care));
+        if ((care != 0 && !written[offset]) || ((data[offset] ^ expected) & care) != 0) begin
+          if (wrong == 0) first_row = row;
+          last_row = row;
+          wrong++;
+          if (wrong <= LISTED) begin
+            if (care != 0 && !written[offset])
+              owr_log::fail($sformatf("%s plane row %0d byte %0d (0x%0h) never written", plane, row, column, plane_base + k));
+            else
+              owr_log::fail($sformatf("%s plane row %0d byte %0d (0x%0h): got 0x%02h, expected 0x%02h (mask 0x%02h)",
+                                      plane, row, column, plane_base + k, data[offset], expected, care));
+          end
         end
         written[offset] = 1'b0;
       end
+      if (wrong > LISTED)
+        owr_log::fail($sformatf("%s plane: %0d bytes wrong or never written in rows %0d to %0d, the first %0d listed",
+                                plane, wrong, first_row, last_row, LISTED));
     endfunction
 
     // Leave the bytes of superblock (sb_x, sb_y) out of the planes, so that
@@ -784,6 +801,7 @@ module owr_tb;
   int b_delay_min = 0;
   int b_delay_max = 0;
   int b_error_percent = 0;
+  bit b_hold = 0;
 
   typedef struct {
     longint address;
@@ -882,7 +900,7 @@ module owr_tb;
       if (axi_bvalid && axi_bready === 1'b1) begin
         axi_bvalid = 1'b0;
       end
-      if (!axi_bvalid && b_queue.size() > 0 && b_queue[0].due <= axi_cycle) begin
+      if (!axi_bvalid && !b_hold && b_queue.size() > 0 && b_queue[0].due <= axi_cycle) begin
         axi_bvalid = 1'b1;
         axi_bresp = b_queue[0].response;
         axi_bid = b_queue[0].id;
@@ -1115,11 +1133,15 @@ module owr_tb;
     if (!enable_ok) fail("tap_tdo_en wrong around Shift-DR");
   endtask
 
+  // result that the BIST register holds while the next request waits
+  logic [15:0] bist_last_result = '0;
+
   task automatic tap_read_bist(output logic [15:0] value);
     logic [63:0] out;
     tap_data(16, 64'h0, out);
     value = out[15:0];
     bist_observe(value[0], value[1] && !value[0]);
+    if (!value[0]) bist_last_result = value;
   endtask
 
   // Requests and events counted at the ports
@@ -1227,6 +1249,7 @@ module owr_tb;
       frames_abandoned = starts_taken - frames_ended;
       start_cut = start_in_progress();
       valid_cleared();
+      bist_last_result = '0;
     end
   end
 
@@ -2316,6 +2339,217 @@ module owr_tb;
 
   bit late_beats_sent;
 
+  // BIST requests beside a partly stored superblock
+
+  // lf_ready must stay low while a BIST request waits outside a frame
+  bit ready_watch = 0;
+  bit ready_watch_failed = 0;
+  string ready_watch_name;
+
+  always @(negedge clk) begin
+    if (ready_watch && lf_ready !== 1'b0 && !ready_watch_failed) begin
+      ready_watch_failed = 1'b1;
+      fail($sformatf("%s: lf_ready high while the BIST request waits outside a frame", ready_watch_name));
+    end
+  end
+
+  task automatic ready_watch_start(string name);
+    ready_watch_name = name;
+    ready_watch_failed = 1'b0;
+    ready_watch = 1'b1;
+  endtask
+
+  // Poll STATUS for a number of clk cycles, in which no run may start
+  task automatic poll_bist_waiting(string name, int cycles);
+    logic [31:0] status;
+    bit over;
+    bit started;
+    over = 1'b0;
+    started = 1'b0;
+    fork
+      begin
+        repeat (cycles) @(negedge clk);
+        over = 1'b1;
+      end
+      while (!over) begin
+        read_status(status);
+        if (status[STATUS_BIST_BUSY] && !started) begin
+          started = 1'b1;
+          fail($sformatf("%s: BIST run started over the stored part of superblock (0,0)", name));
+        end
+        repeat (50) @(negedge pclk);
+      end
+    join
+  endtask
+
+  // A waiting request reads busy, with the last result still held
+  task automatic check_bist_waiting(string name);
+    logic [15:0] expected;
+    logic [15:0] value;
+    expected = {bist_last_result[15:1], 1'b1};
+    tap_read_bist(value);
+    if (value !== expected) fail($sformatf("%s: TAP reads 0x%04h while the request waits, expected 0x%04h", name, value, expected));
+    else note($sformatf("%s: TAP reads 0x%04h while the request waits", name, value));
+  endtask
+
+  // Wait for the run that follows a frame and judge it. A request that
+  // never runs would hold lf_ready low for good, so reset the block then.
+  task automatic bist_after_done(string name, bit stuck);
+    logic [15:0] bist;
+    logic [3:0] ir;
+    real run_ns;
+    bist_wait(name, bist, run_ns);
+    if (run_ns >= 0.0) begin
+      bist_judge(name, bist, stuck, -1.0);
+      return;
+    end
+    tap_read_bist(bist);
+    if (bist[0]) begin
+      note($sformatf("%s: request still waiting, chip reset before the next case", name));
+      pulse_clk_reset(8);
+      wait_clk_reset_over();
+      apb_write(REG_STATUS, 32'hff00);
+      bist_pending = 1'b0;
+      bist_running = 1'b0;
+      tap_reset();
+      tap_instruction(IR_BIST, ir);
+    end
+  endtask
+
+  // Send beats 0 to held_beats - 1 of superblock (0,0) of a frame not yet
+  // started, pause the source and request BIST. The run must wait, START must
+  // be taken, and the frame must be written whole before the run starts.
+  task automatic bist_before_start(plan_t p, int held_beats, bit stuck);
+    owr_frame frame;
+    int order[$];
+    string name;
+    logic [3:0] ir;
+    logic [63:0] captured;
+    logic [31:0] status;
+
+    name = $sformatf("BIST request with %0d beats stored before START", held_beats);
+    note(name);
+    frame = stimulus.make_frame(p);
+    raster_order(frame, order);
+    memory.clear();
+    program_frame(frame);
+    apb_write(REG_STATUS, 32'hff00);
+
+    // first beats, then a pause
+    stream_bounded(frame, order, 0, held_beats - 1, 20.0, name);
+    repeat (2000) @(negedge clk);
+
+    // request the run and leave it waiting
+    tap_instruction(IR_BIST, ir);
+    tap_data(16, 64'h1, captured);
+    ready_watch_start(name);
+    poll_bist_waiting(name, 20000);
+    check_bist_waiting(name);
+    ready_watch = 1'b0;
+
+    // start the frame and send the rest of it
+    start_frame(name);
+    stream_bounded(frame, order, held_beats, order.size() * BEATS_PER_SB - 1, 50.0, name);
+    wait_done(name, 100.0);
+    read_status(status);
+    if (status[STATUS_BUSY]) begin
+      recover(name);
+      return;
+    end
+    memory.check_frame(frame, name);
+    bist_after_done($sformatf("run after %0d beats stored before START", held_beats), stuck);
+  endtask
+
+  // A frame of one superblock ends while held_beats beats of the next frame's
+  // superblock (0,0) are stored and a BIST request waits. The write responses
+  // are held until the beats and the request are in, so that the order does
+  // not depend on how fast the frame is written. The run must wait for the
+  // next START and that frame. With offer set, the source offers the rest of
+  // the superblock from the end of the first frame on, and no beat may be
+  // taken before START.
+  task automatic bist_after_frame(plan_t first_plan, plan_t next_plan, int held_beats, bit offer, bit stuck);
+    owr_frame first;
+    owr_frame next;
+    int first_order[$];
+    int next_order[$];
+    string first_name;
+    string next_name;
+    logic [3:0] ir;
+    logic [63:0] captured;
+    logic [31:0] status;
+    int unsigned accepted;
+    bit sent;
+
+    first_name = $sformatf("frame ending on %0d stored beats", held_beats);
+    next_name = $sformatf("frame after %0d stored beats", held_beats);
+    first = stimulus.make_frame(first_plan);
+    raster_order(first, first_order);
+    next = stimulus.make_frame(next_plan);
+    raster_order(next, next_order);
+    memory.clear();
+    program_frame(first);
+    apb_write(REG_STATUS, 32'hff00);
+
+    // first frame, then the start of the next with the responses held
+    b_hold = 1'b1;
+    start_frame(first_name);
+    stream_bounded(first, first_order, 0, first_order.size() * BEATS_PER_SB - 1, 20.0, first_name);
+    note($sformatf("%s: %0d beats of superblock (0,0) before its START", next_name, held_beats));
+    stream_bounded(next, next_order, 0, held_beats - 1, 20.0, next_name);
+    read_status(status);
+    if (!status[STATUS_BUSY]) fail($sformatf("%s: BUSY clear with the write responses held", first_name));
+    note($sformatf("%s: BIST request during the frame", first_name));
+    tap_instruction(IR_BIST, ir);
+    tap_data(16, 64'h1, captured);
+    b_hold = 1'b0;
+    wait_done(first_name, 100.0);
+    read_status(status);
+    if (status[STATUS_BUSY]) begin
+      recover(first_name);
+      return;
+    end
+    memory.check_frame(first, first_name);
+
+    // offer the rest of the superblock at once
+    accepted = beats_accepted;
+    sent = 1'b0;
+    if (offer) begin
+      note($sformatf("%s: rest of superblock (0,0) offered before START", next_name));
+      fork
+        begin
+          stream_bounded(next, next_order, held_beats, next_order.size() * BEATS_PER_SB - 1, 50.0, next_name);
+          sent = 1'b1;
+        end
+      join_none
+    end
+
+    // Keep the request waiting for longer than a whole run, so that a run
+    // started over the stored beats has ended by START and shows in the register.
+    ready_watch_start(next_name);
+    memory.clear();
+    fork
+      poll_bist_waiting(next_name, 10000);
+      program_frame(next);
+    join
+    check_bist_waiting(next_name);
+    ready_watch = 1'b0;
+    if (beats_accepted != accepted)
+      fail($sformatf("%s: %0d beats taken while the BIST request waited outside a frame", next_name, beats_accepted - accepted));
+
+    // start the next frame and send the rest of it
+    start_frame(next_name);
+    if (offer) wait (sent);
+    else stream_bounded(next, next_order, held_beats, next_order.size() * BEATS_PER_SB - 1, 50.0, next_name);
+    wait_done(next_name, 100.0);
+    read_status(status);
+    if (status[STATUS_BUSY]) begin
+      recover(next_name);
+      return;
+    end
+    memory.check_frame(next, next_name);
+    bist_after_done($sformatf("run after the frame of %0d stored beats", held_beats), stuck);
+  endtask
+
   task automatic test_bist();
     logic [63:0] captured;
     logic [3:0] ir;
@@ -2328,6 +2562,7 @@ module owr_tb;
     string stuck_path;
     bit stuck;
     plan_t p;
+    plan_t next;
 
     stuck = $value$plusargs("sram_stuck=%s", stuck_path);
     if (stuck) note($sformatf("macro fault injected at %s", stuck_path));
@@ -2487,6 +2722,31 @@ module owr_tb;
     bist_judge("run after the waiting frame", bist, stuck, -1.0);
     read_status(status);
     if (status[STATUS_STREAM_LOST]) fail("STREAM_LOST set although the run waited for the slots");
+
+    // Clear the BIST register with a clk reset, because a waiting request
+    // reads the result of the last run beside busy.
+    note("clk reset before the requests beside a partly stored superblock");
+    pulse_clk_reset(8);
+    wait_clk_reset_over();
+    apb_write(REG_STATUS, 32'hff00);
+    tap_reset();
+    tap_instruction(IR_BIST, ir);
+    tap_read_bist(bist);
+    if (bist !== 16'h0000) fail($sformatf("TAP reads 0x%04h after a clk reset, expected 0x0000", bist));
+
+    // part of superblock (0,0) stored before START
+    p = owr_stimulus::plan(64, 64, 1'b0, FORMAT_8BIT);
+    p.grain = 1'b0;
+    bist_before_start(p, 101, stuck);
+
+    // a frame ends on part of the next frame's superblock (0,0)
+    p = owr_stimulus::plan(64, 64, 1'b1, FORMAT_P010);
+    p.grain = 1'b0;
+    next = owr_stimulus::plan(128, 64, 1'b0, FORMAT_8BIT);
+    next.grain = 1'b0;
+    bist_after_frame(p, next, 1000, 1'b0, stuck);
+    bist_after_frame(p, p, 2, 1'b0, stuck);
+    bist_after_frame(p, next, 1413, 1'b1, stuck);
 
     note("template load after the runs");
     stimulus.randomize_templates_quick(1'b1);
