@@ -804,7 +804,9 @@ Where requests meet
        wait in the slots
      - The run waits, and no data is lost. START is still taken, that frame
        runs, and BIST starts once it has ended and the stripe buffer is
-       empty. ``lf_ready`` is low while the request waits outside a frame.
+       empty. ``lf_ready`` is low while the request waits outside a frame,
+       so a superblock that the source has begun keeps the run waiting
+       until a START lets the rest of it in, or until a clk-domain reset.
    * - Hardware sets a sticky bit in the cycle software clears it
      - The bit stays set.
    * - Both bits of ``TMPL_CTRL`` written
