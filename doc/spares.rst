@@ -9,8 +9,8 @@ clock gates that open and close on frame starts, wakes and APB writes. Neither
 changes the netlist's function: the bench, equivalence and every timing mode
 see the same design as they would without them.
 
-Every figure below comes from the routed layout of release 1.4 (layout
-route7, run signoff-14), read by ``scripts/check_spares.py`` on ``final.def``.
+Every figure below comes from the routed layout of release 1.5 (layout
+route8, run signoff-15), read by ``scripts/check_spares.py`` on ``final.def``.
 
 Spare clusters
 --------------
@@ -59,16 +59,16 @@ and a site is kept only where a logic cell lies within 30 um. Each cluster is la
 in two rows of about 4.5 um, and detailed placement settles it among the logic.
 
 ===============================================  =================
-Figure (run signoff-14)                          Value
+Figure (run signoff-15)                          Value
 ===============================================  =================
-clusters, all complete                           82
-spare gates and flops                            984
-tie cells                                        164
-functional standard cells                        73,895
-spare share of the functional cells              1.33% (at least 1%)
-farthest functional cell from a whole cluster    19.0 um (at most 30 um)
-farthest functional cell from a spare AO22       17.7 um
-farthest from a spare of any other kind          17.2 to 18.7 um
+clusters, all complete                           85
+spare gates and flops                            1,020
+tie cells                                        170
+functional standard cells                        74,467
+spare share of the functional cells              1.37% (at least 1%)
+farthest functional cell from a whole cluster    18.9 um (at most 30 um)
+farthest functional cell from a spare AO22       17.9 um
+farthest from a spare of any other kind          17.1 to 18.8 um
 ===============================================  =================
 
 The distance of a cell to a cluster is the largest distance from the cell's
@@ -78,10 +78,10 @@ cluster lies within it.
 ================  ======
 Distance          Cells
 ================  ======
-0 to 5 um         7,510
-5 to 10 um        38,366
-10 to 15 um       25,375
-15 to 20 um       2,644
+0 to 5 um         8,593
+5 to 10 um        40,761
+10 to 15 um       23,188
+15 to 20 um       1,925
 ================  ======
 
 The spare map, ``doc/spare_map.csv``, lists every spare cell with its
@@ -99,8 +99,8 @@ layers of 1.2. Its stage (``flow/metal_patch.tcl``), the edit procedures of
 comparison (``scripts/cone_diff.py``) and the layout comparison
 (``scripts/def_diff.py``) stay in the tree but are not part of the build.
 They run from commit f0868e0, where ``make final`` rebuilds the base and
-applies the patch, and a later metal-only release of 1.4 would point them at
-route7. Run record 011 describes the stage and its checks.
+applies the patch, and a later metal-only release of 1.5 would point them at
+route8. Run record 011 describes the stage and its checks.
 
 The edit procedures take a spare from the spare map, and stop if the map does
 not list it or if it is already in use (an input off the cluster's
@@ -113,7 +113,7 @@ new wires. The stage ``make eco ECO_EDITS=FILE`` takes the fill out and puts
 decap back, so it changes the base layers and serves a base-layer release
 only.
 
-Release 1.4 uses no spare. The map's ``state`` column reads ``free`` for
+Release 1.5 uses no spare. The map's ``state`` column reads ``free`` for
 every spare and ``tie`` for the tie cells.
 
 Decoupling capacitance
@@ -130,8 +130,8 @@ one to three sites after routing, as before.
 Region         Rows      Cells      Free       Decap      Filler      Decap of
                (um2)     (um2)      (um2)      (um2)      (um2)       free area
 =============  ========  =========  =========  =========  ==========  ==========
-logic band     20,611.2  8,218.0    12,393.3   11,876.5   516.8       95.8%
-channels       10,244.3  3,984.7    6,259.6    6,005.6    254.0       95.9%
+logic band     20,611.2  8,227.4    12,383.8   11,889.1   494.7       96.0%
+channels       10,244.3  4,020.1    6,224.2    5,966.7    257.4       95.9%
 =============  ========  =========  =========  =========  ==========  ==========
 
 The logic band holds the rows above the top edge of the south row of macros
@@ -153,20 +153,20 @@ every cell at every corner (``make decap-capacitance``). A ``DECAPx10`` holds
 =============  ============  ============
 Region         Decap at SS   Decap at TT
 =============  ============  ============
-logic band     167.3 pF      192.8 pF
-channels       84.8 pF       97.7 pF
-whole block    252.1 pF      290.5 pF
+logic band     167.7 pF      193.2 pF
+channels       84.2 pF       97.0 pF
+whole block    251.9 pF      290.3 pF
 =============  ============  ============
 
 Full load switches, per cycle, a capacitance of P / (V\ :sup:`2` f) at SS,
-with the power P of the sign-off power check (run signoff-14) and V = 0.63 V,
+with the power P of the sign-off power check (run signoff-15) and V = 0.63 V,
 f = 1 GHz:
 
 =======================================  =========  ==============  ===============
 Load                                     P (mW)     Switched (pF)   Decap / switched
 =======================================  =========  ==============  ===============
-standard cells                           19.571     49.3            5.1
-standard cells and the SRAM estimate     87.249     219.8           1.15
+standard cells                           20.031     50.5            5.0
+standard cells and the SRAM estimate     87.711     221.0           1.14
 =======================================  =========  ==============  ===============
 
 The SRAM share rests on the specification's estimate of each macro's power,
