@@ -11,19 +11,18 @@ rules are in the interface specification (Adare-OWR interface), and the
 budgets behind the numbers below are derived in the Adare-OWR output writer
 specification.
 
-Unless a figure names another run, it comes from the routed layout route7,
-the layout of release 1.4. The flow built it from the RTL of commit a1e9791 on
+Unless a figure names another run, it comes from the routed layout route8,
+the layout of release 1.5. The flow built it from the RTL of commit c6c8bec on
 the frozen outline and floorplan of release 1.2, with spare cells and decap
 added in layout. The views, the BIST and TAP runs, the scan chains and the
 power and IR figures of full load, partial load and idle come from run
-signoff-14, ``make signoff`` on a clean checkout of commit 446074f, which ended
-with SIGNOFF PASS (run record "012 Release 1.4: broken streams, TDO with TCK
-stopped, scan budget" in ``runs/``). This build is called the route7 hand-off
-build (run signoff-14) below. The BIST power comes from ``make power-bist`` on
-a build of route7 in the working tree, whose DEF equals that of run
-signoff-14. The power runs behind the tables of the power analysis (Power and
-IR drop, section Results) came from the folders of run signoff-12 on the same
-layout.
+signoff-15, ``make signoff`` on a clean checkout of commit d8dac15, which ended
+with SIGNOFF PASS (run record "013 Release 1.5: BIST over a partly stored
+superblock" in ``runs/``). This build is called the route8 hand-off build (run
+signoff-15) below. The BIST power comes from ``make power-bist`` on a build of
+route8 in the working tree, whose DEF equals that of run signoff-15. The power
+runs behind the tables of the power analysis (Power and IR drop, section
+Results) are the folders of run signoff-15.
 
 Pins
 ====
@@ -62,8 +61,8 @@ east edges and on M5 on the north edge. The south edge has no pins.
      - macro row
 
 Your wires may use M1 to M7 up to the pins, because the block routes signals
-on M1 to M7 alone. M8 and M9 carry the block's power grid. The route7
-hand-off build (run signoff-14) read these sides and layers back from the LEF
+on M1 to M7 alone. M8 and M9 carry the block's power grid. The route8
+hand-off build (run signoff-15) read these sides and layers back from the LEF
 (``make views``).
 
 
@@ -97,11 +96,11 @@ should take them from the block's SDC.
 
 Each clock has its own tree inside the block. The Liberty views carry the
 insertion delay from the ``clk`` pin to the registers, so chip timing that
-uses them sees the tree. At zero input slew and a rising clock it is 355 to
-428 ps at SS, 262 to 314 ps at TT and 210 to 254 ps at FF (route7 hand-off
-build, run signoff-14, ``make views``), where route6p gave 354 to 424 ps at
-SS. The ``pclk`` tree takes 140 to 157 ps at SS, where route6p took 191 to
-207 ps and route4 101 to 115 ps. It is longer than on route4 because release
+uses them sees the tree. At zero input slew and a rising clock it is 345 to
+415 ps at SS, 257 to 308 ps at TT and 203 to 248 ps at FF (route8 hand-off
+build, run signoff-15, ``make views``), where route7 gave 355 to 428 ps at
+SS. The ``pclk`` tree takes 152 to 167 ps at SS, where route7 took 140 to
+157 ps, route6p 191 to 207 ps and route4 101 to 115 ps. It is longer than on route4 because release
 1.1 puts the pclk register groups behind clock gates.
 
 ``rst_n`` and ``presetn`` can be asserted without a clock. Because the resets
@@ -300,10 +299,11 @@ with the kit's cell models and the project's macro models, and then the BIST
 test again with bit 5 of word 200 of one macro's model stuck at 1
 (``BIST_STUCK``, the offset store by default). The last run passes only when
 every BIST result of the bench reads exactly that macro's fail bit and done.
-Each bench run of the BIST test makes 11 BIST runs (at an idle block, beside a
-waiting frame and beside START at eight delays). In the route7 hand-off
-build (run signoff-14), ``make bist-tap`` gave the first three rows below, as
-it did on route4, route5 and route6p. The T2 row is from route3, because the hand-off build plants the
+Each bench run of the BIST test makes 15 BIST runs (at an idle block, beside a
+waiting frame, beside START at eight delays and beside four partly stored
+superblocks). In the route8 hand-off build (run signoff-15), ``make bist-tap``
+gave the first three rows below, as it did with the 11 runs of the bench on
+route4 to route7. The T2 row is from route3, because the hand-off build plants the
 fault in the offset store only.
 
 .. list-table::
@@ -317,21 +317,21 @@ fault in the offset store only.
      - 0x0000 before any run
      - BENCH PASS
    * - bist
-     - 0x0006 in all 11 runs
+     - 0x0006 in all 15 runs
      - BENCH PASS, check PASS
    * - bist, offset store stuck
-     - 0x2002 in all 11 runs (fail bit 13)
+     - 0x2002 in all 15 runs (fail bit 13)
      - BENCH PASS, check PASS
    * - bist, T2 stuck (by hand, route3)
      - 0x0802 in all 11 runs (fail bit 11)
      - BENCH PASS, check PASS
 
-The first lines of the stuck run's log and its check on route7 read::
+The first lines of the stuck run's log and its check on route8 read::
 
    owr_tb.dut.u_offset.u_store.u_macro: bit 5 of word 200 stuck at 1
    [23811.3 ns] first run: BIST register 0x2002 after about 7680 ns
    [38731.3 ns] second run: BIST register 0x2002 after about 7680 ns
-   handoff_bist: PASS, 11 runs read 0x2002
+   handoff_bist: PASS, 15 runs read 0x2002
 
 The T2 row is the same simulation started by hand with
 ``+sram_stuck=u_tmpl.g_bank[2].u_bank.u_macro`` and judged by the same check.
@@ -356,7 +356,7 @@ scan ports.
    * - Chains
      - Clock
      - Ports
-     - Length in route7
+     - Length in route8
    * - 14
      - clk
      - ``scan_in[13:0]``, ``scan_out[13:0]``
@@ -388,29 +388,31 @@ states of activity.
      - Standard-cell power at SS
    * - Full load
      - 8K60 10-bit, grain on all planes, AXI never stalled
-     - 19.57 mW
+     - 20.03 mW
    * - Partial load
      - 4K60 8-bit out, grain on
-     - 6.21 mW
+     - 6.52 mW
    * - Idle
      - clk running, root gate closed, no traffic
-     - 0.610 mW
+     - 0.624 mW
    * - BIST
      - all 11 macros accessed every cycle for 7,680 cycles
-     - 10.18 mW
+     - 10.52 mW
    * - Reset
      - every clock gate forced open while ``rst_n`` is asserted
      - not measured
 
-The full-load figure comes from the sign-off power check of run signoff-14,
+The full-load figure comes from the sign-off power check of run signoff-15,
 the partial and idle figures from the power runs beside it
 (``make power-runs``), and the BIST figure from ``make power-bist`` on the
-working-tree build of route7, over the first BIST pass. At idle no macro
-enable or clock pin toggles (route7, ``make sram-idle`` in run signoff-14),
+working-tree build of route8, over the first BIST pass. At idle no macro
+enable or clock pin toggles (route8, ``make sram-idle`` in run signoff-15),
 and the macros draw only leakage. Release 1.0 (route4) drew 21.20, 7.72,
 0.735 and 13.42 mW in these four states, release 1.1 (route5) 19.86, 6.38,
-0.630 and 10.34 mW, and release 1.3 (route6p) 19.71, 6.27, 0.622 and
-10.18 mW, its BIST figure measured on route6. Release 1.1 gates the frame
+0.630 and 10.34 mW, release 1.3 (route6p) 19.71, 6.27, 0.622 and 10.18 mW,
+its BIST figure measured on route6, and release 1.4 (route7) 19.57, 6.21,
+0.610 and 10.18 mW. Partial load rose in release 1.5 because the root gate
+again stays open while the stager holds part of a superblock. Release 1.1 gates the frame
 copy, the SRAM wrappers' write data and the pclk register groups. The decap cells of release 1.2 have no Liberty view and are not in
 these figures (about 1.1 uW of leakage at SS by circuit simulation).
 
@@ -450,11 +452,11 @@ If the chip's array falls elsewhere on the block, its M9 straps must be moved
 to the real bump columns and the IR analysis repeated.
 
 The block's static drop limit is 2.4% per rail at full load (3% at 1.25 times
-full-load power), or 15 mV at 0.63 V, measured from its bump pads. Route7
-reached 9.3 mV (1.48%) on VDD and 9.8 mV (1.56%) on VSS at full load in run
-signoff-14, where route6p reached 9.3 mV (1.47%) and 9.7 mV (1.54%) in run
-signoff-9. In its BIST run route7 reached 8.4 mV on VDD and 8.1 mV on VSS, as
-route6 did. The drop in
+full-load power), or 15 mV at 0.63 V, measured from its bump pads. Route8
+reached 9.4 mV (1.49%) on VDD and 9.3 mV (1.48%) on VSS at full load in run
+signoff-15, where route7 reached 9.3 mV (1.48%) and 9.8 mV (1.56%) in run
+signoff-14. In its BIST run route8 reached 8.6 mV on VDD and 8.1 mV on VSS,
+where route7 reached 8.4 mV and 8.1 mV. The drop in
 the package and above the pads adds to it and must come out of the chip's own
 share.
 
@@ -518,7 +520,7 @@ the LEF and the three Liberty views must have the same 429 ports with the same
 directions. The clock-to-output of every output must fall from SS to TT to FF,
 and each SDC must set its mode's clk period and ``scan_en``. The arcs it
 compares, at the smallest input slew and load of each table, late values, in
-the route7 hand-off build (run signoff-14):
+the route8 hand-off build (run signoff-15):
 
 .. list-table::
    :header-rows: 1
@@ -529,27 +531,28 @@ the route7 hand-off build (run signoff-14):
      - ``lf_valid`` setup to clk
      - Outputs faster than the corner above
    * - SS
-     - 515.67 ps
-     - +40.88 ps
+     - 542.30 ps
+     - -31.20 ps
      - 
    * - TT
-     - 372.56 ps
-     - +7.15 ps
+     - 392.34 ps
+     - -42.16 ps
      - 211 of 211
    * - FF
-     - 293.63 ps
-     - -6.68 ps
+     - 307.05 ps
+     - -44.98 ps
      - 211 of 211
 
-Both arcs include the block's clock tree, which is why the setup is negative
-at FF. At SS the ``lf_valid`` arc reads +40.88 ps, where route6p read
-+1.61 ps, route5 -70.57 ps and route4 -8.77 ps. On route6 its input path was
-placed anew, and the finishing stage swapped two of its cells from LVT to RVT
-for hold, which slowed it at SS. Route7 was placed anew from synthesis, and
-its finishing stage swapped no cell. The arc was not traced further. The
-400 ps budget of the stream inputs holds in every mode in the sign-off run.
-The clock to ``axi_awvalid`` arc read 529.99 ps at SS on route6p and
-582.44 ps on route4. The route7 hand-off build (run signoff-14) extracted each
+Both arcs include the block's clock tree, which is why the setup can be
+negative. At SS the ``lf_valid`` arc reads -31.20 ps, where route7 read
++40.88 ps, route6p +1.61 ps, route5 -70.57 ps and route4 -8.77 ps. On route6
+its input path was placed anew, and the finishing stage swapped two of its
+cells from LVT to RVT for hold, which slowed it at SS. Route7 and route8 were
+placed anew from synthesis, and their finishing stages swapped no cell. The
+arc was not traced further. The 400 ps budget of the stream inputs holds in
+every mode in the sign-off run. The clock to ``axi_awvalid`` arc read
+515.67 ps at SS on route7, 529.99 ps on route6p and 582.44 ps on route4. The
+route8 hand-off build (run signoff-15) extracted each
 corner's SPEF first, by the rule of ``make spef``, which ``make views``
 calls. The three files came out alike, because the kit has one
 set of wire values, so the corners differ in cell delays alone.

@@ -23,9 +23,9 @@ Static drop is linear in the load current, so the IR limit is 2.4% at full
 load. The sign-off configuration judges every mode's drop against that figure,
 and the 1.25 times figure is the full-load drop scaled by 1.25.
 
-Every table below comes from route7, the layout of release 1.4 (run
-signoff-12). Route6, the layout of release 1.2, read 87.517 mW at
-full load, 6.272 mW at partial load and 0.622 mW at idle.
+Every table below comes from route8, the layout of release 1.5 (run
+signoff-15). Route7, the layout of release 1.4, read 87.249 mW at
+full load, 6.212 mW at partial load and 0.610 mW at idle.
 
 Modes and runs
 --------------
@@ -54,7 +54,7 @@ no power window, and the sign-off configuration takes its window from the
 figures that a run prints. ``make power-bist`` therefore runs the checks with
 a copy of ``signoff/owr.toml`` that differs only in a fixed window on the
 first BIST pass (``BIST_FROM_NS`` and ``BIST_TO_NS``). The pass starts after
-16.1 us and ends before 23.8 us in the run's log on route3 to route7. You must check the window against that log when the testbench
+16.1 us and ends before 23.8 us in the run's log on route3 to route8. You must check the window against that log when the testbench
 changes.
 
 The BIST pass runs clk at 1 GHz, as in functional mode, and the power check
@@ -70,7 +70,7 @@ mostly the repeating 0011 pattern, so each scan flop toggles on about every
 second edge. ``flow/power_shift.tcl`` reads the routed database, its SPEF, the
 shift constraints and the dump in OpenSTA, and writes a table of every
 instance in the sign-off command's columns. The dump gives the activity of 97%
-of the pins on route7 (292,134 of 300,426, and 306 more are clock pins), where
+of the pins on route8 (293,780 of 302,234, and 334 more are clock pins), where
 the sign-off check asks for 95%.
 
 Where the power goes
@@ -91,7 +91,7 @@ router generated are given the unit of the named cells and nets around them.
 A clock-tree cell goes to a unit when at least 90% of the registers below it
 are in that unit, and otherwise to the row ``clock tree, several units``.
 Cells that cannot be attributed in this way are listed as ``unattributed``
-(1,748 cells on route7, most of them hold buffers that repair inserted on
+(1,706 cells on route8, most of them hold buffers that repair inserted on
 nets with no named neighbour).
 
 ``scripts/power_gates.py`` lists every clock gate with the registers whose
@@ -106,9 +106,11 @@ Partial-load margin
 
 At partial load the root gate stays open (the stager always holds part of a
 superblock) and the back-end gate is open on about 19% of the cycles, as the
-specification's Power section expects. On route7, the layout of release 1.4,
-the margin is 8.3 points (run signoff-12). It was 8.2 points on route6 (run
-signoff-6), 7.9 points on route5 (run signoff-5), 3.6 points on route4 (run
+specification's Power section expects. On route8, the layout of release 1.5,
+the margin is 7.4 points (run signoff-15). It was 8.3 points on route7 (run
+signoff-12), whose root gate could close between the beats of a superblock
+because the stager's idle did not count a partly stored one, 8.2 points on
+route6 (run signoff-6), 7.9 points on route5 (run signoff-5), 3.6 points on route4 (run
 signoff-4) and 1.3 points on route3.
 
 On route3, 1,515 flip-flops sat directly on the root branch ``clk_g`` without
@@ -201,14 +203,15 @@ takes the same bump sources, wire and via resistance from the platform's
 stage of the flow (0.336 and 0.356 ohm per square). The sign-off command
 gives M8 and M9 the M7 value (0.401 ohm per square). To compare the two
 methods, the own run is also made on the full-load power, and both results
-are listed. On full load of route7 (run signoff-12) the own run reads 1.40%
-against the sign-off check's 1.48% on VDD and 1.48% against 1.56% on VSS. It
+are listed. On full load of route8 (run signoff-15) the own run reads 1.41%
+against the sign-off check's 1.49% on VDD and 1.41% against 1.48% on VSS. It
 finds the worst VSS point at the same place as the sign-off check (the offset
-store macro, ``u_offset.u_store.u_macro``), and the worst VDD point there too,
-where the sign-off check finds it at stripe bank 5 (``u_stripe_buf.g_bank[5]``).
+store macro, ``u_offset.u_store.u_macro``), and the worst VDD point at a
+clock buffer near the middle of the die (219.3, 80.7 um), where the sign-off
+check finds it in the channel between stripe banks 2 and 3 (81.8, 18.6 um).
 On route4 both methods found both rails' worst points in the clock tree near
 the middle of the die (1.74% against 1.83% on VDD). The own method reads 5 to
-6% low, so the shift drop of 0.82% would be about 0.87% by the sign-off
+6% low, so the shift drop of 0.81% would be about 0.86% by the sign-off
 method, well inside 2.4%.
 
 The SRAM estimate table gives each macro's Liberty figure in every mode and
@@ -220,8 +223,8 @@ Decoupling capacitance
 
 From release 1.2 decap cells fill the free row space. The Liberty has no view
 of them, so the power and IR figures leave them out. Their leakage is about
-1.1 uW at SS by circuit simulation, and they hold an estimated 252.1 pF at SS
-against the 219.8 pF that full load switches per cycle, 49.3 pF of it in the
+1.1 uW at SS by circuit simulation, and they hold an estimated 251.9 pF at SS
+against the 221.0 pF that full load switches per cycle, 50.5 pF of it in the
 standard cells. ``doc/spares.rst`` gives the method and the figures by region.
 The IR drop check is static, so it does not show what the decap holds against
 the current steps of the clock gates.
@@ -262,11 +265,11 @@ Power by mode
 =======  ==================  ==============  ==========  ============  ===================  ==================
 Mode     Clock network (mW)  Registers (mW)  Logic (mW)  Leakage (mW)  Standard cells (mW)  SRAM estimate (mW)
 =======  ==================  ==============  ==========  ============  ===================  ==================
-full     8.978               5.889           4.335       0.369         19.571               67.679
-partial  3.205               1.586           1.009       0.411         6.212                67.487
-idle     0.100               0.033           0.000       0.477         0.610                37.918
-bist     4.888               2.158           2.706       0.432         10.184               62.789
-shift    2.159               2.730           1.595       0.290         6.774                40.891
+full     9.485               5.852           4.327       0.367         20.031               67.680
+partial  3.525               1.581           1.005       0.411         6.522                67.487
+idle     0.115               0.033           0.000       0.476         0.624                37.918
+bist     5.285               2.160           2.646       0.431         10.522               62.778
+shift    2.241               2.721           1.610       0.283         6.854                40.891
 =======  ==================  ==============  ==========  ============  ===================  ==================
 
 Standard-cell power against full load
@@ -275,8 +278,8 @@ Standard-cell power against full load
 =======  ===================  ==================  =====  ===========  ======
 Mode     Standard cells (mW)  Share of full load  Limit  Margin       Target
 =======  ===================  ==================  =====  ===========  ======
-idle     0.610                3.1%                15%    11.9 points  met
-partial  6.212                31.7%               40%    8.3 points   met
+idle     0.624                3.1%                15%    11.9 points  met
+partial  6.522                32.6%               40%    7.4 points   met
 =======  ===================  ==================  =====  ===========  ======
 
 Standard-cell power by unit
@@ -285,29 +288,29 @@ Standard-cell power by unit
 =========================  =========  ============  =========  =========  ==========
 Unit                       full (mW)  partial (mW)  idle (mW)  bist (mW)  shift (mW)
 =========================  =========  ============  =========  =========  ==========
-u_packer                   3.135      0.802         0.078      1.696      1.246
-u_tmpl                     2.489      0.793         0.088      2.685      1.011
-g_lane[0].u_lane           2.424      0.629         0.037      0.126      0.447
-g_lane[3].u_lane           1.838      0.467         0.030      0.219      0.329
-g_lane[1].u_lane           1.783      0.451         0.028      0.069      0.318
-g_lane[2].u_lane           1.761      0.452         0.028      0.093      0.316
-clock tree, several units  1.543      0.715         0.091      1.528      0.201
-u_raster_rd                1.366      0.351         0.035      0.493      0.548
-u_stripe_buf               0.980      0.436         0.017      1.986      0.401
-u_axi_wr                   0.631      0.140         0.026      0.238      0.341
-u_stager                   0.554      0.220         0.006      0.013      0.109
-u_scale_prep               0.342      0.306         0.024      0.239      0.340
-u_frame                    0.285      0.106         0.028      0.039      0.460
-u_offset                   0.180      0.172         0.011      0.279      0.201
-ports                      0.074      0.023         0.008      0.009      0.044
-u_mbist                    0.053      0.052         0.001      0.079      0.020
-unattributed               0.047      0.011         0.002      0.300      0.086
-u_regs                     0.033      0.030         0.029      0.043      0.336
-u_clkrst                   0.025      0.027         0.023      0.024      0.004
-u_cdc                      0.019      0.018         0.013      0.017      0.010
+u_packer                   3.221      0.828         0.082      1.755      1.265
+u_tmpl                     2.587      0.836         0.079      2.681      1.036
+g_lane[0].u_lane           2.412      0.623         0.035      0.113      0.439
+g_lane[1].u_lane           1.864      0.470         0.029      0.085      0.331
+g_lane[2].u_lane           1.729      0.446         0.027      0.081      0.303
+g_lane[3].u_lane           1.728      0.438         0.027      0.067      0.307
+clock tree, several units  1.577      0.686         0.095      1.577      0.210
+u_raster_rd                1.409      0.366         0.039      0.667      0.568
+u_stripe_buf               1.059      0.533         0.018      2.022      0.386
+u_axi_wr                   0.652      0.143         0.025      0.254      0.347
+u_stager                   0.539      0.218         0.006      0.012      0.105
+u_scale_prep               0.394      0.363         0.024      0.286      0.345
+u_frame                    0.317      0.133         0.031      0.065      0.482
+u_offset                   0.249      0.236         0.012      0.328      0.215
+ports                      0.075      0.023         0.008      0.009      0.043
+u_mbist                    0.074      0.073         0.002      0.120      0.024
+unattributed               0.047      0.011         0.002      0.299      0.087
+u_regs                     0.031      0.029         0.028      0.039      0.337
+u_clkrst                   0.030      0.031         0.028      0.028      0.005
+u_cdc                      0.029      0.029         0.021      0.027      0.012
 u_tap                      0.005      0.005         0.005      0.005      0.005
-u_pclk_rst_sync            0.002      0.002         0.002      0.002      0.002
 spare cells                0.001      0.001         0.001      0.001      0.002
+u_pclk_rst_sync            0.000      0.000         0.000      0.000      0.000
 =========================  =========  ============  =========  =========  ==========
 
 Partial load by unit
@@ -316,29 +319,29 @@ Partial load by unit
 =========================  =====  ==========  ==============  ==========  ============  ============  =========  =========
 Unit                       Cells  Clock (mW)  Registers (mW)  Logic (mW)  Leakage (mW)  Partial (mW)  Full (mW)  Idle (mW)
 =========================  =====  ==========  ==============  ==========  ============  ============  =========  =========
-u_packer                   11366  0.367       0.255           0.107       0.073         0.802         3.135      0.078
-u_tmpl                     12045  0.348       0.186           0.188       0.071         0.793         2.489      0.088
-clock tree, several units  208    0.706       0.000           0.000       0.010         0.715         1.543      0.091
-g_lane[0].u_lane           5363   0.254       0.240           0.106       0.029         0.629         2.424      0.037
-g_lane[3].u_lane           4288   0.172       0.166           0.106       0.023         0.467         1.838      0.030
-g_lane[2].u_lane           3867   0.172       0.166           0.093       0.021         0.452         1.761      0.028
-g_lane[1].u_lane           3972   0.164       0.167           0.099       0.022         0.451         1.783      0.028
-u_stripe_buf               4661   0.241       0.106           0.075       0.016         0.436         0.980      0.017
-u_raster_rd                4965   0.146       0.083           0.092       0.031         0.351         1.366      0.035
-u_scale_prep               3099   0.267       0.003           0.013       0.023         0.306         0.342      0.024
-u_stager                   1151   0.139       0.057           0.018       0.005         0.220         0.554      0.006
-u_offset                   2399   0.129       0.030           0.003       0.010         0.172         0.180      0.011
-u_axi_wr                   2937   0.063       0.036           0.016       0.025         0.140         0.631      0.026
-u_frame                    6771   0.004       0.011           0.064       0.026         0.106         0.285      0.028
-u_mbist                    282    0.009       0.041           0.001       0.001         0.052         0.053      0.001
-u_regs                     3643   0.011       0.004           0.001       0.014         0.030         0.033      0.029
-u_clkrst                   74     0.008       0.017           0.002       0.000         0.027         0.025      0.023
-ports                      610    0.000       0.000           0.017       0.006         0.023         0.074      0.008
-u_cdc                      146    0.000       0.018           0.000       0.000         0.018         0.019      0.013
-unattributed               1748   0.000       0.000           0.009       0.002         0.011         0.047      0.002
-u_tap                      290    0.002       0.001           0.000       0.002         0.005         0.005      0.005
-u_pclk_rst_sync            10     0.001       0.000           0.000       0.000         0.002         0.002      0.002
-spare cells                1148   0.000       0.000           0.000       0.001         0.001         0.001      0.001
+u_tmpl                     11861  0.387       0.186           0.196       0.066         0.836         2.587      0.079
+u_packer                   11436  0.387       0.254           0.110       0.076         0.828         3.221      0.082
+clock tree, several units  241    0.676       0.000           0.000       0.010         0.686         1.577      0.095
+g_lane[0].u_lane           5143   0.255       0.239           0.101       0.028         0.623         2.412      0.035
+u_stripe_buf               4993   0.342       0.105           0.071       0.015         0.533         1.059      0.018
+g_lane[1].u_lane           4124   0.179       0.166           0.103       0.022         0.470         1.864      0.029
+g_lane[2].u_lane           3736   0.169       0.165           0.093       0.020         0.446         1.729      0.027
+g_lane[3].u_lane           3692   0.162       0.165           0.090       0.021         0.438         1.728      0.027
+u_raster_rd                5734   0.151       0.083           0.097       0.034         0.366         1.409      0.039
+u_scale_prep               3190   0.325       0.003           0.012       0.022         0.363         0.394      0.024
+u_offset                   2454   0.190       0.031           0.005       0.011         0.236         0.249      0.012
+u_stager                   1124   0.141       0.054           0.018       0.005         0.218         0.539      0.006
+u_axi_wr                   2881   0.068       0.036           0.016       0.024         0.143         0.652      0.025
+u_frame                    7096   0.029       0.012           0.063       0.028         0.133         0.317      0.031
+u_mbist                    301    0.028       0.042           0.002       0.001         0.073         0.074      0.002
+u_clkrst                   75     0.013       0.016           0.001       0.000         0.031         0.030      0.028
+u_regs                     3626   0.010       0.004           0.001       0.014         0.029         0.031      0.028
+u_cdc                      151    0.010       0.018           0.000       0.000         0.029         0.029      0.021
+ports                      615    0.000       0.000           0.017       0.006         0.023         0.075      0.008
+unattributed               1706   0.000       0.000           0.009       0.002         0.011         0.047      0.002
+u_tap                      283    0.002       0.001           0.000       0.002         0.005         0.005      0.005
+spare cells                1190   0.000       0.000           0.000       0.001         0.001         0.001      0.001
+u_pclk_rst_sync            5      0.000       0.000           0.000       0.000         0.000         0.000      0.000
 =========================  =====  ==========  ==============  ==========  ============  ============  =========  =========
 
 SRAM estimates
@@ -347,17 +350,17 @@ SRAM estimates
 =====================================  ===============  =========  ============  =========  =========  ==========  ==========
 Instance                               Macro            full (mW)  partial (mW)  idle (mW)  bist (mW)  shift (mW)  Added (mW)
 =====================================  ===============  =========  ============  =========  =========  ==========  ==========
-u_offset.u_store.u_macro               fakeram7_256x32  2.806      2.809         0.129      2.321      0.399       1.500
-u_stripe_buf.g_bank[0].u_sram.u_macro  fakeram_256x128  2.842      2.820         0.129      2.414      0.399       3.500
-u_stripe_buf.g_bank[1].u_sram.u_macro  fakeram_256x128  2.838      2.818         0.129      2.396      0.399       3.500
+u_offset.u_store.u_macro               fakeram7_256x32  2.806      2.809         0.129      2.317      0.399       1.500
+u_stripe_buf.g_bank[0].u_sram.u_macro  fakeram_256x128  2.844      2.820         0.129      2.423      0.399       3.500
+u_stripe_buf.g_bank[1].u_sram.u_macro  fakeram_256x128  2.839      2.818         0.129      2.400      0.399       3.500
 u_stripe_buf.g_bank[2].u_sram.u_macro  fakeram_256x128  2.815      2.813         0.129      2.322      0.399       3.500
-u_stripe_buf.g_bank[3].u_sram.u_macro  fakeram_256x128  2.820      2.814         0.129      2.331      0.399       3.500
+u_stripe_buf.g_bank[3].u_sram.u_macro  fakeram_256x128  2.820      2.814         0.129      2.329      0.399       3.500
 u_stripe_buf.g_bank[4].u_sram.u_macro  fakeram_256x128  2.843      2.820         0.129      2.413      0.399       3.500
-u_stripe_buf.g_bank[5].u_sram.u_macro  fakeram_256x128  2.836      2.817         0.129      2.443      0.399       3.500
-u_tmpl.g_bank[0].u_bank.u_macro        fakeram_256x128  2.888      2.830         0.129      2.490      0.399       3.500
-u_tmpl.g_bank[1].u_bank.u_macro        fakeram_256x128  2.864      2.824         0.129      2.450      0.399       3.500
-u_tmpl.g_bank[2].u_bank.u_macro        fakeram_256x128  2.814      2.811         0.129      2.355      0.399       3.500
-u_tmpl.g_bank[3].u_bank.u_macro        fakeram_256x128  2.813      2.811         0.129      2.354      0.399       3.500
+u_stripe_buf.g_bank[5].u_sram.u_macro  fakeram_256x128  2.835      2.817         0.129      2.435      0.399       3.500
+u_tmpl.g_bank[0].u_bank.u_macro        fakeram_256x128  2.887      2.829         0.129      2.487      0.399       3.500
+u_tmpl.g_bank[1].u_bank.u_macro        fakeram_256x128  2.866      2.825         0.129      2.458      0.399       3.500
+u_tmpl.g_bank[2].u_bank.u_macro        fakeram_256x128  2.813      2.811         0.129      2.345      0.399       3.500
+u_tmpl.g_bank[3].u_bank.u_macro        fakeram_256x128  2.812      2.811         0.129      2.348      0.399       3.500
 =====================================  ===============  =========  ============  =========  =========  ==========  ==========
 
 IR drop by mode
@@ -366,14 +369,14 @@ IR drop by mode
 =============  ====  ========  =========  =====================================  ==============  =================
 Mode           Rail  Drop (%)  Drop (mV)  Worst point                            At (um)         Figure from
 =============  ====  ========  =========  =====================================  ==============  =================
-func           VDD   1.48      9.33       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   sign-off ir check
-func           VSS   1.56      9.82       u_offset.u_store.u_macro               (150.5, 107.5)  sign-off ir check
-bist           VDD   1.33      8.40       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   sign-off ir check
-bist           VSS   1.29      8.10       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   sign-off ir check
-shift          VDD   0.82      5.14       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   own solver run
-shift          VSS   0.79      4.96       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   own solver run
-func, own run  VDD   1.40      8.82       u_offset.u_store.u_macro               (150.5, 107.9)  own solver run
-func, own run  VSS   1.48      9.35       u_offset.u_store.u_macro               (150.5, 107.5)  own solver run
+func           VDD   1.49      9.36       _085254_                               (81.8, 18.6)    sign-off ir check
+func           VSS   1.48      9.34       u_offset.u_store.u_macro               (150.5, 107.5)  sign-off ir check
+bist           VDD   1.37      8.64       clkbuf_leaf_3__016974_                 (131.2, 75.3)   sign-off ir check
+bist           VSS   1.29      8.12       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   sign-off ir check
+shift          VDD   0.81      5.13       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   own solver run
+shift          VSS   0.79      4.95       u_stripe_buf.g_bank[5].u_sram.u_macro  (142.1, 44.1)   own solver run
+func, own run  VDD   1.41      8.87       clkbuf_0__017725_                      (219.3, 80.7)   own solver run
+func, own run  VSS   1.41      8.90       u_offset.u_store.u_macro               (150.5, 107.5)  own solver run
 =============  ====  ========  =========  =====================================  ==============  =================
 
 IR drop at 1.25 times full load
@@ -382,8 +385,8 @@ IR drop at 1.25 times full load
 ====  =============  ==============  =========  ===========
 Rail  Full load (%)  1.25 times (%)  Limit (%)  Margin
 ====  =============  ==============  =========  ===========
-VDD   1.48           1.85            3.0        1.15 points
-VSS   1.56           1.95            3.0        1.05 points
+VDD   1.49           1.86            3.0        1.14 points
+VSS   1.48           1.85            3.0        1.15 points
 ====  =============  ==============  =========  ===========
 
 Runs
@@ -392,11 +395,11 @@ Runs
 =======  ====================================================================================================================================================================
 Mode     Run that made the figures
 =======  ====================================================================================================================================================================
-full     route7 (run signoff-12), sign-off power and ir checks on test=workload
-partial  route7 (run signoff-12), sign-off power check on test=partial
-idle     route7 (run signoff-12), sign-off power check on test=idle
-bist     route7 (working-tree build, DEF equal to signoff-12's), own sign-off power and ir run on the first BIST pass of test=bist,sram_stuck=u_tmpl.g_bank_3_.u_bank.u_macro
-shift    route7 (working-tree build, DEF equal to signoff-12's), own run: scan shift dump, power in OpenSTA, own IR solver run
+full     route8 (run signoff-15), sign-off power and ir checks on test=workload
+partial  route8 (run signoff-15), sign-off power check on test=partial
+idle     route8 (run signoff-15), sign-off power check on test=idle
+bist     route8 (working-tree build, DEF equal to signoff-15's), own sign-off power and ir run on the first BIST pass of test=bist,sram_stuck=u_tmpl.g_bank_3_.u_bank.u_macro
+shift    route8 (working-tree build, DEF equal to signoff-15's), own run: scan shift dump, power in OpenSTA, own IR solver run
 =======  ====================================================================================================================================================================
 
 .. End of the generated tables.
