@@ -26,7 +26,7 @@ module owr_gate_counters;
     enable[1] = owr_tb.dut.u_clkrst.stager_enable;
     enable[2] = owr_tb.dut.u_clkrst.back_end_enable;
     work[0] = !owr_tb.dut.u_clkrst.quiet;
-    work[1] = owr_tb.dut.u_clkrst.lf_valid || !owr_tb.dut.u_clkrst.stager_idle;
+    work[1] = owr_tb.dut.u_clkrst.lf_valid || !owr_tb.dut.u_clkrst.stager_pipe_idle;
     work[2] = !owr_tb.dut.u_clkrst.back_end_idle || owr_tb.dut.u_clkrst.back_end_work || owr_tb.dut.u_clkrst.tmpl_write
            || owr_tb.dut.u_clkrst.bist_active || owr_tb.dut.u_clkrst.axi_pending;
   end
