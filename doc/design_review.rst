@@ -78,7 +78,7 @@ First review
        March. An injected macro fault sets one fail bit.
      - passes: ``bist`` run, stuck bit in T3 sets its fail bit alone, on the RTL and, in the sign-off gate
        simulation of route3, of route4 (run signoff-4, run record 008), of route5 (run signoff-5, run
-       record 009) of route6 (run signoff-6, run record 010), of route6p (run signoff-9, run record 011) and of route7 (run signoff-14, run record 012), on the synthesized and routed netlists (four starts each). ``make bist-gate`` passes on the RTL with and without the stuck bit (104,865 busy cycles,
+       record 009) of route6 (run signoff-6, run record 010), of route6p (run signoff-9, run record 011), of route7 (run signoff-14, run record 012) and of route8 (run signoff-15, run record 013), on the synthesized and routed netlists (four starts each). ``make bist-gate`` passes on the RTL with and without the stuck bit (207,182 busy cycles,
        neither enable ever low) and fails on the patches that take BIST out of the root's close condition or
        the back-end enable
    * - DR5
@@ -92,9 +92,9 @@ First review
        period less that latency.
      - Sign-off timing (clocks, port skew) at SS and FF, and the skew script
        after the clock tree.
-     - passes: sign-off clocks check (skew 38.5 ps, port skew 19.6 ps against 50) of route7 in run signoff-14 (run
-       record 012); route6p and route6 read 52.6 ps and 20.9 ps (runs signoff-9 and signoff-6); route5 read 39.1 ps and 29.6 ps in run signoff-5 (run record 009), route4 read 34.0 ps and 20.2 ps in run signoff-4 (run record 008), and route3 25.9 ps and
-       10.7 ps; 56.2 ps at SS over registers and SRAM clock pins by the skew script on route7 (54.7 ps on route6 and route6p)
+     - passes: sign-off clocks check (skew 42.4 ps, port skew 11.6 ps against 50) of route8 in run signoff-15 (run
+       record 013); route7 read 38.5 ps and 19.6 ps (run signoff-14); route6p and route6 read 52.6 ps and 20.9 ps (runs signoff-9 and signoff-6); route5 read 39.1 ps and 29.6 ps in run signoff-5 (run record 009), route4 read 34.0 ps and 20.2 ps in run signoff-4 (run record 008), and route3 25.9 ps and
+       10.7 ps; 55.5 ps at SS over registers and SRAM clock pins by the skew script on route8 (56.2 ps on route7, 54.7 ps on route6 and route6p)
    * - DR6
      - VSS bumps offset by 25 um from a VDD array gave 18 VDD and 10 VSS
        bumps on 290 x 145 um, with no VSS along the south edge over the
@@ -118,10 +118,10 @@ First review
        ``+test=partial``, ratio at most 0.40. ``make gate-counters``:
        open-cycle counters of the root and both branch gates in
        ``+test=partial``, with the open cycles in which the unit had no work.
-     - passes on route7: partial load at 31.7% of full-load standard-cell power at SS (run signoff-14,
-       run record 012); route6p and route6 read 31.8% (run signoff-6, run record 010); route5 read 32.1% (run signoff-5), route4 36.4% (run signoff-4) and route3 38.7% (run record 006).
-       ``make gate-counters`` on the RTL over the 166,450-cycle window: root open 99.9%, stager 79.3%,
-       back end 19.3%, no branch gate open for more than one cycle after its work ends, and no
+     - passes on route8: partial load at 32.6% of full-load standard-cell power at SS (run signoff-15,
+       run record 013); route7 read 31.7% (run signoff-14), with a root gate that could close inside a superblock (DR26); route6p and route6 read 31.8% (run signoff-6, run record 010); route5 read 32.1% (run signoff-5), route4 36.4% (run signoff-4) and route3 38.7% (run record 006).
+       ``make gate-counters`` on the RTL over the 166,990-cycle window: root open 99.6%, stager 79.2%,
+       back end 19.2%, no branch gate open for more than one cycle after its work ends, and no
        register-group gate open for more than one cycle with no load of its group
    * - DR8
      - With Cb rows 0 to 15 and Cr rows 16 to 31 in one bank, a chroma
@@ -169,9 +169,9 @@ First review
        (about 2,000 cells).
      - Skew script over registers and macro clock pins, hold slack at FF in
        sign-off timing.
-     - passes: SRAM clocks 7.1 to 21.4 ps early at SS on route7 (skew script beside run signoff-14, run record 012),
-       hold +10.2 ps at FF in ``make reports``, and the sign-off slack check passed with +9.9 ps of hold at FF
-       (run signoff-14); route6 and route6p had 2.2 to 21.5 ps and +9.2 ps (runs signoff-6 and signoff-9); route5 had 11.6 to 20.3 ps and +4.9 ps (run record 009), route4 13.6 to 23.3 ps and
+     - passes: SRAM clocks 8.6 to 27.4 ps early at SS on route8 (skew script beside run signoff-15, run record 013),
+       hold +9.5 ps at FF in ``make reports``, and the sign-off slack check passed with +9.3 ps of hold at FF
+       (run signoff-15); route7 had 7.1 to 21.4 ps and +9.9 ps (run signoff-14); route6 and route6p had 2.2 to 21.5 ps and +9.2 ps (runs signoff-6 and signoff-9); route5 had 11.6 to 20.3 ps and +4.9 ps (run record 009), route4 13.6 to 23.3 ps and
        +6.0 ps (run records 007 and 008)
    * - DR13
      - The kit's SRAM model ORs writes into the array and drives X when
@@ -283,7 +283,7 @@ The fixed plan was reviewed again and six more cases were found.
      - passes: sign-off IR on route3, VDD 1.55% (9.8 mV), VSS 1.57% (9.9 mV) (run record 006); route1 had read
        3.47% and 3.34%; on route4 VDD 1.83% (11.5 mV), VSS 1.62% (10.2 mV) at full load (run signoff-4, run
        record 008); on route5 VDD 1.48% (9.3 mV), VSS 1.54% (9.7 mV) at full load (run signoff-5, run record
-       009); on route6 VDD 1.47% (9.3 mV), VSS 1.54% (9.7 mV) (run signoff-6, run record 010), and the same on route6p (run signoff-9, run record 011); on route7 VDD 1.48% (9.3 mV), VSS 1.56% (9.8 mV) (run signoff-14, run record 012)
+       009); on route6 VDD 1.47% (9.3 mV), VSS 1.54% (9.7 mV) (run signoff-6, run record 010), and the same on route6p (run signoff-9, run record 011); on route7 VDD 1.48% (9.3 mV), VSS 1.56% (9.8 mV) (run signoff-14, run record 012); on route8 VDD 1.49% (9.4 mV), VSS 1.48% (9.3 mV) (run signoff-15, run record 013)
 
 
 Closure review
@@ -323,7 +323,7 @@ pass and changed.
        AXI and scan ports have budgets in all three modes. The constraints
        already gave them.
      - Constraint items of the early and the whole sign-off run
-     - passes: 34 sdc items in the early run on route7's placement (CI), and the sdc check of route7 in run signoff-14 (run record 012)
+     - passes: 34 sdc items in the early run on route8's placement (CI), and the sdc check of route8 in run signoff-15 (run record 013)
    * - DR17
      - Die sized from the netlist. The floorplan derived the die from cell
        area at 54%, so any netlist change moved the outline.
@@ -332,7 +332,7 @@ pass and changed.
        49,730) and the floorplan takes it as given. Utilization is
        reported.
      - Die-area goal of the sign-off run, CI floorplan check
-     - passes: CI floorplan check (315.36 x 157.68 um); the die-area goal, 49,726 um2 against at most 49,730, in run signoff-14 (run record 012)
+     - passes: CI floorplan check (315.36 x 157.68 um); the die-area goal, 49,726 um2 against at most 49,730, in run signoff-15 (run record 013)
 
 
 Release 1.3 review
@@ -360,8 +360,8 @@ gives the result of release 1.3 (run signoff-9, run record 011).
        0x4F575201 and 0x10A7E001. Nothing else changes.
      - ``+test=apb`` and ``+test=tap`` of the bench, on the RTL and in the
        gate simulation of the routed netlist
-     - passes in signoff-9 on the routed netlist of the patch, and in
-       signoff-14 on route7
+     - passes in signoff-9 on the routed netlist of the patch, in
+       signoff-14 on route7 and in signoff-15 on route8
    * - DR19
      - Metal-only change. The engineering change stage takes the fill out
        and puts decap back, so any change made with it alters the base
@@ -397,8 +397,9 @@ gives the result of release 1.3 (run signoff-9, run record 011).
      - None in metal: the kit has no fast view of the macros. The SDC
        derates the typical view, and the margin stays listed as an estimate.
      - Sign-off slack
-     - on route7 the worst hold is a scan hop (+9.9 ps at FF), and the worst
-       hold at an SRAM pin is +10.8 ps, still an estimate (signoff-14)
+     - on route8 the worst hold is a scan hop (+9.3 ps at FF, signoff-15), and
+       the worst hold at an SRAM pin is +15.8 ps (``make reports`` session),
+       still an estimate
 
 
 Release 1.4 review
@@ -407,7 +408,8 @@ Release 1.4 review
 Release 1.3 was read again against the interface specification and the
 integration notes, and four faults were shown on concrete inputs. All four
 change the RTL or the constraints, so release 1.4 is a new layout with new
-base layers. The status gives the result of run signoff-14 (run record 012).
+base layers. The status gives the result of run signoff-14 (run record 012)
+and of run signoff-15 (run record 013), which signed off release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +434,8 @@ base layers. The status gives the result of run signoff-14 (run record 012).
      - the stream cases at the start of ``+test=frames``: breaks after 1,
        700 and 1535 beats, a second ``lf_first``, both slots, a loss before
        START
-     - passes on the RTL and in the gate simulation of signoff-14
+     - passes on the RTL and in the gate simulation of signoff-14 and
+       signoff-15
    * - DR23
      - Frame that never ends. A 192x128 frame whose superblock (2,1) comes
        without ``lf_first`` writes five superblocks and then waits for slot
@@ -446,7 +449,8 @@ base layers. The status gives the result of run signoff-14 (run record 012).
      - the stream cases of ``+test=frames``: the broken 192x128 frame ends
        within 200 us with superblock (2,1) unwritten, and the next frame runs
        in full
-     - passes on the RTL and in the gate simulation of signoff-14
+     - passes on the RTL and in the gate simulation of signoff-14 and
+       signoff-15
    * - DR24
      - TDO enable with TCK stopped. The TDO flops reset synchronously on the
        falling TCK edge, so with TCK held low a power-up value of 1 on
@@ -457,7 +461,7 @@ base layers. The status gives the result of run signoff-14 (run record 012).
        keeps its synchronous reset.
      - ``+test=frames``, with TCK stopped from power-up; the four-state reset
        bench with ``+tck_stopped``, on the RTL and on the routed netlist
-     - passes in signoff-14
+     - passes in signoff-14 and signoff-15
    * - DR25
      - Scan control budget claimed, not timed. Every mode held ``scan_en``
        and ``scan_mode`` by case analysis, so their 40% input budget timed no
@@ -470,3 +474,42 @@ base layers. The status gives the result of run signoff-14 (run record 012).
        it needs a constraint of its own for each chain clock.
      - Integration notes, Port budgets
      - open: not timed in any mode
+
+
+Release 1.5 review
+==================
+
+Release 1.4 was read again against the frame sequence of the specification,
+and one fault was shown on a concrete input. It changes the RTL, so release
+1.5 is a new layout with new base layers. The status gives the result of run
+signoff-15 (run record 013).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 26 17 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR26
+     - BIST over a partly stored superblock. A 64x64 frame is programmed,
+       beats 0 to 100 of superblock (0,0) arrive and the source pauses, and
+       BIST is requested through the TAP. The run starts at once, and the
+       frame's first rows are written as BIST background once START is
+       taken. The same happens when a frame ends while the next frame's
+       superblock (0,0) is partly stored. Since DR22 the offset queue learns
+       of a superblock at its last beat only, and the stager's idle ignored
+       the beats already stored.
+     - high
+     - The stager is idle only between superblocks or while it discards, and
+       that idle holds off the BIST start and the root gate. Its own branch
+       gate still closes with no beat in its pipeline, because stored beats
+       need no clock.
+     - ``+test=bist``: a request with 101 beats stored before START, and
+       frames that end on 2, 1,000 and 1,413 stored beats of the next
+       frame's superblock (0,0)
+     - passes on the RTL and in the gate simulation of signoff-15 (synthesized
+       and routed netlists); the four cases fail on the RTL of release 1.4
