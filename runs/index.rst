@@ -212,3 +212,13 @@ decided something are linked in the last column.
      - 0
      - 26,599 um2 with macros, 55.8%
      - 012 Release 1.4: broken streams, TDO with TCK stopped, scan budget
+   * - signoff-15
+     - c6c8bec (route8; new base layers)
+     - route8 built from a clean checkout of d8dac15, whole run SIGNOFF PASS with every own check
+     - +47.5 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - none (228 edges over the derated capacity, all with free tracks)
+     - 0
+     - 26,643 um2 with macros, 55.9%
+     - 013 Release 1.5: BIST over a partly stored superblock
