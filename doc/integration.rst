@@ -228,7 +228,7 @@ Test port
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and takes 45% of
 the TCK period as external delay. ``tap_tdo`` changes on the falling edge of
 TCK, and ``tap_tdo_en`` is high only in Shift-IR and Shift-DR, which lets you
-join several TDOs on one line. IDCODE is 0x20A7E001 in releases 1.3 and 1.4
+join several TDOs on one line. IDCODE is 0x20A7E001 in releases 1.3 to 1.5
 and 0x10A7E001 in releases 1.0 to 1.2. Its manufacturer field (bits [11:1]) is
 zero, so the chip's boundary-scan description must name the block by its part
 number (bits [27:12], 0x0A7E). The BIST instruction and register are described

@@ -465,7 +465,7 @@ as the table below gives for its ranges. All registers other than ``ID`` and
    * - 0x000
      - ID
      - RO
-     - 0x4F575202 in releases 1.3 and 1.4; 0x4F575201 in releases 1.0 to 1.2
+     - 0x4F575202 in releases 1.3 to 1.5; 0x4F575201 in releases 1.0 to 1.2
    * - 0x004
      - CTRL
      - W
@@ -835,7 +835,7 @@ and Test-Logic-Reset selects IDCODE.
      - Data register
    * - IDCODE
      - 1110
-     - 32 bits, 0x20A7E001 in releases 1.3 and 1.4; 0x10A7E001 in releases 1.0 to 1.2
+     - 32 bits, 0x20A7E001 in releases 1.3 to 1.5; 0x10A7E001 in releases 1.0 to 1.2
    * - BIST
      - 1000
      - 16-bit BIST register

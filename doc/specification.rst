@@ -356,8 +356,8 @@ wrappers' ``bist_sel`` switches the macro ports to the BIST engine.
 The ID register and the IDCODE tell release 1.3 and later from earlier
 parts. Release 1.3 is a metal-only revision of release 1.2, so its ports,
 registers and timing are those of 1.2, and only the two identity values
-differ. Release 1.4 keeps the values of 1.3, so they do not tell 1.4 from
-1.3.
+differ. Releases 1.4 and 1.5 keep the values of 1.3, so they do not tell
+1.3, 1.4 and 1.5 apart.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,7 @@ differ. Release 1.4 keeps the values of 1.3, so they do not tell 1.4 from
 
    * - Value
      - Releases 1.0 to 1.2
-     - Releases 1.3 and 1.4
+     - Releases 1.3 to 1.5
    * - ID register (APB 0x000)
      - 0x4F575201
      - 0x4F575202
