@@ -108,6 +108,13 @@ stager gate now reads ``pipe_idle``, so ``make check-cases`` stopped. Commit
 036a6ab writes the patches again with the same edits, and ``make
 check-cases`` then passed with every own check failing on its bad input.
 
+The release run, ``make release`` on a clean checkout of commit c695d66, which
+holds signoff-15's record and this run record, ended in 39 minutes, beside a
+CI run of the same commit (9 of 9 steps passed, 22 minutes)::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS owr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 The gate monitor of ``make gate-counters`` took the stager gate's work from
 the stager's idle, which after the mend counts the stored part of a
 superblock too, so in signoff-15 it saw work in every cycle of a superblock

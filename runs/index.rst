@@ -214,7 +214,7 @@ decided something are linked in the last column.
      - 012 Release 1.4: broken streams, TDO with TCK stopped, scan budget
    * - signoff-15
      - c6c8bec (route8; new base layers)
-     - route8 built from a clean checkout of d8dac15, whole run SIGNOFF PASS with every own check
+     - route8 built from a clean checkout of d8dac15, whole run SIGNOFF PASS with every own check; release run at c695d66 (1.5) SIGNOFF PASS
      - +47.5 (sign-off)
      - 0
      - +9.3 (sign-off)

@@ -27,8 +27,10 @@ checkout of commit d8dac15 with `build/` linked to an empty folder, built
 route8 from synthesis to GDS and the views and ended with SIGNOFF PASS (29
 checks passed; frozen, antenna, rebuilt, levels and record had nothing to
 judge) and every own check passing, in 44 minutes. Its record is committed in
-`runs/signoff.csv`. No release run (`make release`) had been made of release
-1.5 at this commit. The table gives the figures of
+`runs/signoff.csv`. The release run of 1.5, `make release` on a clean
+checkout of commit c695d66, which holds that record and run record 013,
+ended with SIGNOFF PASS under the release bars (30 checks passed, the record
+check's 18 among them) in 39 minutes. The table gives the figures of
 signoff-15 and of the own checks beside it (run record "013 Release 1.5: BIST
 over a partly stored superblock"). The timing tables of the hand-off come
 from `make reports` on a working-tree build whose DEF, netlist and SPEF are
@@ -127,7 +129,7 @@ clone needs that commit in its history.
 | 1.2 | 4956fad (layout route6 from the RTL of 8de50e8) | run signoff-6, `make signoff` at 5b70768; release runs `make release` at 051d670 and at 4956fad, SIGNOFF PASS (run record 010) | 82 spare cell clusters and decap in the free row space; hold of the port paths under 10 ps at FF raised by threshold-voltage swaps; no RTL change |
 | 1.3 | c7a6b4b, with its last documents at f0868e0 (layout route6p: route6 of 4956fad with the metal patch `flow/patch_1_3.tcl`) | run signoff-9, `make signoff` at 87a9fde; release run `make release` at c7a6b4b, SIGNOFF PASS (run record 011) | a metal revision on the base layers of 1.2: ID 0x4F575202 and IDCODE 0x20A7E001 through four spare cells, 15 nets rerouted on M1 to M4, no cell added, removed, moved or resized |
 | 1.4 | dfe4847 (layout route7 from the RTL of a1e9791) | run signoff-14, `make signoff` at 446074f; release run `make release` at dfe4847, SIGNOFF PASS (run record 012) | new base layers: a superblock is announced to the offset unit once stored, a frame whose stream breaks ends once its superblocks are written, TDO and its enable are held low while the TAP's reset is asserted; the scan controls' budget is listed as not timed; ID and IDCODE as in 1.3 |
-| 1.5 | the commit that records run signoff-15 (layout route8 from the RTL of c6c8bec) | run signoff-15, `make signoff` at d8dac15; no release run yet (run record 013) | new base layers: the stager counts a partly stored superblock as held data, so a BIST request waits for it and the root gate stays open while it is stored; ID and IDCODE as in 1.3 |
+| 1.5 | c695d66 (layout route8 from the RTL of c6c8bec) | run signoff-15, `make signoff` at d8dac15; release run `make release` at c695d66, SIGNOFF PASS (run record 013) | new base layers: the stager counts a partly stored superblock as held data, so a BIST request waits for it and the root gate stays open while it is stored; ID and IDCODE as in 1.3 |
 
 The metal patch of release 1.3 and its tools (`flow/metal_patch.tcl`,
 `flow/eco_edits.tcl`, `flow/patch_1_3.tcl`, `scripts/def_diff.py`,
@@ -140,7 +142,9 @@ call them.
 ## Status
 
 Closed: the whole sign-off run and every own check pass at commit d8dac15
-(signoff-15). CI at d8dac15 failed one of its nine steps, because three
+(signoff-15), and the release run passes at commit c695d66. CI (`.ci/run`
+with an empty HOME) passed 9 of 9 steps on a clean clone of c695d66 in 22
+minutes beside the release run. CI at d8dac15 failed one of its nine steps, because three
 bad-input patches of the gate monitors no longer applied to the new clock
 control; commit 036a6ab writes them again, and `make check-cases` passes. The
 pending list is empty. Releases 1.0 to 1.4 were not rebuilt in release 1.5's
